@@ -1,0 +1,289 @@
+Joaquinite-SHP specification
+============================
+
+Joaquinite-SHP sharpens the luma plane of one camera pipe. It takes a stream of two 10-bit pixels a cycle, keeps the four previous lines in eight 256x128 single-port SRAMs, and for every pixel forms a 5x5 window, finds the local edge direction and its coherence, filters along and across the edge, and adds the gained, cored and clamped detail back to the pixel. The block runs at 1.0 GHz on ASAP7 and is hardened as one flat macro of about 50,000 standard cells. Three copies sit in the ISP, one per pipe, on one register ring.
+
+This document is the specification. The ports and registers are tabulated in the interface description, and the system view (ring, reset order, update procedure) is in the integration notes. Where this document and the architecture description differ, this document rules.
+
+Names and units
+---------------
+
+Pixels are unsigned 10-bit integers (0 to 1023). A beat is one valid cycle of the stream and carries the pair of pixels 2k (TDATA bits 9:0) and 2k+1 (bits 19:10). Column x and row r count from zero at the top left. W is LINE_WIDTH in pixels, B = W/2 is the number of beats in a line, and H is FRAME_HEIGHT. The size parameter ``ORIENTATIONS`` (written N below) is 8 in this design. Widths written as signed are two's complement.
+
+Stream
+------
+
+Input and output frames
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame starts with a beat that has TUSER set and has H lines of B beats. The last beat of each line has TLAST set, and no other beat has. Lines may follow each other with no idle cycle, and so may frames. Idle cycles (``s_tvalid`` low) may occur anywhere.
+
+The output frame has the same size and format. TUSER is set on its first beat (row 0, pair 0) and TLAST on the last beat of every line. In every cycle in which ``m_tvalid`` is low, ``m_tdata``, ``m_tuser`` and ``m_tlast`` are zero.
+
+Completing beats
+~~~~~~~~~~~~~~~~
+
+The output pixels of pair k (columns 2k and 2k+1) of row r need input rows r-2 to r+2 and columns 2k-2 to 2k+3. The beat that completes them is:
+
+* beat k+1 of input row r+2, for k < B-1 and r <= H-3,
+* the replica beat of input row r+2, for k = B-1 and r <= H-3,
+* beat k+1 or the replica beat of replica line 1, for r = H-2,
+* beat k+1 or the replica beat of replica line 2, for r = H-1.
+
+The block makes replica beats and replica lines itself. The replica beat of a line occupies the cycle after the cycle in which that line's TLAST beat is presented. The two replica lines of a frame start in the cycle after the frame's last TLAST. Each has B beats, presented in consecutive cycles, followed by its own replica beat, which coincides with the first beat of the next replica line. The replica lines use the width of the frame that they complete, even where the next frame has taken a new LINE_WIDTH. Beat 0 of a line, real or replica, completes nothing. Input rows 0 and 1 complete nothing, so they produce no output of their own.
+
+If the frame's last TLAST beat is presented in cycle t, the completing beats of output row H-2 fall in cycles t+2 to t+B+1, those of row H-1 in cycles t+B+2 to t+2B+1.
+
+Latency
+~~~~~~~
+
+The output beat of a pair leaves ``m_*`` exactly L cycles after its completing beat is presented at ``s_*`` (for a replica beat, after the cycle that it occupies). L is a constant of the design, 11 in the first pipeline cut, and never more than 21. The testbench checks it on every output beat and reports it as ``FIGURE latency_cycles``.
+
+Throughput follows from the completing beats. A line of 3,840 pixels has 1,920 beats, and its 1,920 output beats are delivered in 1,920 consecutive cycles when the input line has no idle cycle.
+
+Frame gap for a narrower frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row 2 of the next frame must not complete a window before the previous frame's second replica line has ended. With the previous frame's width W1 and the next frame's width W2 < W1, at least W1 - W2 idle cycles must lie between the previous frame's last TLAST beat and the next TUSER beat. For W2 >= W1 no gap is needed.
+
+The check is made at the TUSER beat, as follows. When the TUSER beat of a frame of B2 beats a line arrives and the replica lines of the previous frame still need R more cycles to present their last replica beat (R = 0 when none run), the frame is too early if R > 2 * B2. At the minimum gap R = 2 * B2 exactly.
+
+Edge replication
+~~~~~~~~~~~~~~~~
+
+The window of pixel (x, r) is p(dx, dy) = P[clip(r+dy, 0, H-1)][clip(x+dx, 0, W-1)] for dx and dy from -2 to 2, where P is the input frame. Rows above the frame and columns outside the line repeat the nearest edge pixel. The replica lines repeat row H-1.
+
+Errors
+~~~~~~
+
+The stream control recognizes these errors:
+
+============  ========================================================================
+STATUS bit    condition
+============  ========================================================================
+0             TLAST on a beat other than the last of its line (early TLAST)
+1             no TLAST on the last beat of a line (missing TLAST)
+2             TUSER on any beat but the first beat of a frame that is expected (early TUSER)
+3             a beat without TUSER after the frame's last line (extra line)
+4             a narrower frame that starts too early (see the frame gap above)
+============  ========================================================================
+
+On an error the block sets the STATUS bit, delivers no more output beats of the broken frame (beats of it already in the pipeline are dropped at the output), and discards input until the next TUSER beat, which starts the next frame as usual. An early TUSER is itself that next TUSER. A frame that is too early (bit 4) is discarded in full. An extra line breaks no frame: the frame before it is complete, and its replica lines and output continue.
+
+Beats are discarded without an error before the first TUSER after a pixel reset, and whole frames are discarded without an error while the block is not configured (see the update below). A frame broken in its rows does not disturb output rows of the previous frame that are still being completed by replica lines.
+
+The error bits are sticky. They are cleared by a pixel reset and by a frame that takes an update, at its TUSER beat. An error found at that same beat sets its bit.
+
+Arithmetic
+----------
+
+Every step below is exact integer arithmetic, and every intermediate width in the RTL holds its full range, so no step wraps.
+
+Gradient bank
+~~~~~~~~~~~~~
+
+The N orientations have angles theta_i = i * 180 / N degrees, i = 0 to N-1, measured from the x axis (to the right) towards the y axis (downwards). Kernel i is the 5x5 integer matrix
+
+    K_i(dx, dy) = round(8 * (dx cos theta_i + dy sin theta_i) * exp(-(dx^2 + dy^2) / (2 * 1.25^2)))
+
+where round() rounds half away from zero. The kernels are antisymmetric, K_i(-dx, -dy) = -K_i(dx, dy), so the response is taken over the twelve positions of the half plane (dy > 0, or dy = 0 and dx > 0):
+
+    G_i = sum over the half plane of K_i(dx, dy) * (p(dx, dy) - p(-dx, -dy))
+
+and the twelve differences are shared by all orientations. The magnitude is A_i = |G_i|. With these kernels the sum of the positive entries is at most 33, so A_i <= 33,759 (16 bits). The tables for every allowed N come from the script in ``model/shp_tables.py``. For N = 8 (rows dy = -2 to 2, columns dx = -2 to 2):
+
+=====  ==========================================================================
+i      K_i
+=====  ==========================================================================
+0      -1 -2 0 2 1 / -3 -4 0 4 3 / -4 -6 0 6 4 / -3 -4 0 4 3 / -1 -2 0 2 1
+1      -2 -3 -2 0 1 / -4 -6 -2 2 2 / -4 -5 0 5 4 / -2 -2 2 6 4 / -1 0 2 3 2
+2      -2 -3 -3 -1 0 / -3 -6 -4 0 1 / -3 -4 0 4 3 / -1 0 4 6 3 / 0 1 3 3 2
+3      -2 -4 -4 -2 -1 / -3 -6 -5 -2 0 / -2 -2 0 2 2 / 0 2 5 6 3 / 1 2 4 4 2
+4      -1 -3 -4 -3 -1 / -2 -4 -6 -4 -2 / 0 0 0 0 0 / 2 4 6 4 2 / 1 3 4 3 1
+5      -1 -2 -4 -4 -2 / 0 -2 -5 -6 -3 / 2 2 0 -2 -2 / 3 6 5 2 0 / 2 4 4 2 1
+6      0 -1 -3 -3 -2 / 1 0 -4 -6 -3 / 3 4 0 -4 -3 / 3 6 4 0 -1 / 2 3 3 1 0
+7      1 0 -2 -3 -2 / 2 2 -2 -6 -4 / 4 5 0 -5 -4 / 4 6 2 -2 -2 / 2 3 2 0 -1
+=====  ==========================================================================
+
+Direction and coherence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The direction d is the index of the largest A_i, the lowest index on a tie. Kernel d measures the gradient, so the edge itself runs at theta_d + 90 degrees. The orthogonal response is A_o with o = (d + N/2) mod N. A_o <= A_d by construction.
+
+The coherence c is 4 bits:
+
+    c = 0                                          if A_d = 0
+    c = min(15, floor(16 * (A_d - A_o) / A_d))     otherwise
+
+which the RTL computes without a divider as the number of k in 1 to 15 with k * A_d <= 16 * (A_d - A_o).
+
+Tap select
+~~~~~~~~~~
+
+The across-edge direction is (cos theta_d, sin theta_d) and the along-edge direction is (-sin theta_d, cos theta_d). Each is stretched by 1 / max(|x|, |y|) so that tap t lies on ring t of the window, and tap t (t = 1, 2) is that vector times t, rounded half away from zero in each coordinate. Taps -1 and -2 are the negatives. For N = 8:
+
+=====  ====================  ====================
+d      across taps 1, 2      along taps 1, 2
+=====  ====================  ====================
+0      (1, 0), (2, 0)        (0, 1), (0, 2)
+1      (1, 0), (2, 1)        (0, 1), (-1, 2)
+2      (1, 1), (2, 2)        (-1, 1), (-2, 2)
+3      (0, 1), (1, 2)        (-1, 0), (-2, 1)
+4      (0, 1), (0, 2)        (-1, 0), (-2, 0)
+5      (0, 1), (-1, 2)       (-1, 0), (-2, -1)
+6      (-1, 1), (-2, 2)      (-1, -1), (-2, -2)
+7      (-1, 0), (-2, 1)      (0, -1), (-1, -2)
+=====  ====================  ====================
+
+Band-pass filters
+~~~~~~~~~~~~~~~~~
+
+With the signed 8-bit coefficients ALONG0 to ALONG2 and ACROSS0 to ACROSS2, and taps u1, u2 along and v1, v2 across the edge:
+
+    F_along  = ALONG0 * p(0, 0)  + ALONG1 * (p(u1) + p(-u1))  + ALONG2 * (p(u2) + p(-u2))
+    F_across = ACROSS0 * p(0, 0) + ACROSS1 * (p(v1) + p(-v1)) + ACROSS2 * (p(v2) + p(-v2))
+
+Each lies within +-1,178,496 (22 bits signed). A band-pass setting has a zero sum (ALONG0 + 2 ALONG1 + 2 ALONG2 = 0), but any values are accepted.
+
+Gain and coring
+~~~~~~~~~~~~~~~
+
+The gains are unsigned Q2.6 values from the two 16-entry tables, indexed by the coherence: g_along = GAIN_ALONG[c], g_across = GAIN_ACROSS[c]. The detail is
+
+    D = g_along * F_along + g_across * F_across
+
+in units of 1/64 of the filter output (31 bits signed). Coring with the threshold T = CORING * 64 gives
+
+    E = 0         if |D| <= T
+    E = D - T     if D > T
+    E = D + T     if D < -T
+
+Clamp, shift and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With S = SHIFT (0 to 15), the sharpened value is formed at the scale 2^S:
+
+    V  = p(0, 0) * 2^S + E
+    lo = (min3 - OVERSHOOT) * 2^S
+    hi = (max3 + OVERSHOOT) * 2^S
+    V' = min(max(V, lo), hi)
+
+where min3 and max3 are the minimum and maximum of the 3x3 neighbourhood (dx, dy from -1 to 1, the pixel itself included), after edge replication. The output pixel is
+
+    y = sat(floor((V' + 2^(S-1)) / 2^S))   for S >= 1
+    y = sat(V')                            for S = 0
+
+with sat() limiting to 0 to 1023. The division is an arithmetic right shift, so halves round up (towards plus infinity). A typical setting is S = 10 with the filters scaled to 16 and unity gain (64).
+
+Register ring
+-------------
+
+The ring is a one-word-a-cycle daisy chain through the three blocks, clocked by ``ring_clk``. Each block registers ``ring_in_valid`` and ``ring_in_data``, acts on the word in the next cycle, and drives ``ring_out_*`` from a second register, so a word takes exactly two ``ring_clk`` cycles through a block. In a cycle with ``ring_out_valid`` low, ``ring_out_data`` is zero.
+
+Ring word
+~~~~~~~~~
+
+=======  =========  ==================================================================
+bits     field      meaning
+=======  =========  ==================================================================
+31:30    COMMAND    1 read, 2 write, 0 and 3 reserved
+29:28    HOP        blocks to pass before the word is acted on
+27       DONE       set by the block that acted on the word
+26:25    RESULT     0 done, 1 unknown address or command, 2 value out of range, 3 refused
+24       reserved   forwarded unchanged
+23:16    ADDRESS    register address
+15:0     DATA       write data, or read data on return
+=======  =========  ==================================================================
+
+A block forwards a word with DONE set unchanged. A word with DONE clear and HOP not zero is forwarded with HOP decremented. A word with DONE clear and HOP zero is acted on and forwarded with DONE set and RESULT filled in. A read returns the register in DATA. A write that is refused or out of range leaves the register unchanged, and every write returns its own DATA. A word with a reserved command, or an unknown address, returns RESULT 1 and its own DATA. The three identical blocks need no strap pins because the sender sets HOP to the position of the block on the ring.
+
+Registers
+~~~~~~~~~
+
+The registers are listed with their addresses and ranges in the interface description. LINE_WIDTH, FRAME_HEIGHT, the six coefficients, CORING, OVERSHOOT, SHIFT and the two gain tables are staging registers in the ring domain, with no reset, so no reset can change them while the pixel domain may copy them. They read back as written and are undefined until first written, so software writes every one of them before the first update. CTRL and STATUS are not staged.
+
+Update
+~~~~~~
+
+The pixel domain works from shadow copies of the staging registers. Writing CTRL with bit 0 set raises the update request. The request, a copy-busy level and an acknowledge cross between the domains through synchronizers:
+
+1. The ring sets ``update_request``. From then on the update is pending.
+2. The next frame whose TUSER beat is accepted while the synchronized request is high, and neither busy nor the acknowledge is set, takes the update. At that beat LINE_WIDTH and FRAME_HEIGHT load into the stream control, busy is set, the block becomes configured and the error bits clear.
+3. The datapath shadows load behind the last window of the previous frame: a load token enters the window stage in the cycle after the previous frame's last window (its last replica beat, or at once if no earlier window is still to come) and passes stage by stage down the pipeline. Each stage's shadows load as the token passes, so every output pixel of the previous frame, its replica lines included, uses the old values and every pixel of the new frame the new ones.
+4. When the token has passed the last stage, busy clears and the acknowledge is set.
+5. The ring clears the request on seeing the acknowledge, and the pixel domain clears the acknowledge on seeing the request low.
+
+The update is pending while the request, the synchronized busy or the synchronized acknowledge is high. While it is pending, every staging write and every write of CTRL bit 0 is refused (RESULT 3). The shadows therefore never see a staging register change while they copy it, and the token does not depend on the new frame being well formed, so a frame broken by a wrong LINE_WIDTH still completes the update and software can correct the width.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``clk`` (1.0 GHz) clocks the whole pixel domain and the SRAMs. ``ring_clk`` (100 MHz) clocks the ring node, the staging registers and the ring side of the handshake. The two are unrelated. The crossings are the update request (ring to pixel), busy, acknowledge, configured and the five error bits (pixel to ring), each through a two-stage ``shp_sync``, and the staging registers, which are read by the pixel domain only while the synchronized request holds them stable. In scan shift mode both clocks run at 10 ns with ``scan_en`` high.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the pixel domain and ``ring_rst_n`` the ring domain. Both are active low, asserted asynchronously and released through a ``shp_reset_sync`` in their own domain (two flip-flops), and the logic behind them uses synchronous reset. The minimum length of each is 4 cycles of its own clock with that clock running. That covers the reset synchronizer and the two-stage synchronizers of the other domain's levels, which are not reset and have settled by the end of a reset of that length.
+
+A pixel reset clears the stream control, the line buffer control, the pipeline valid bits, busy, the acknowledge, the configured flag and the error bits. It leaves the ring domain alone. A pending update is taken again by the first frame after the reset if the ring has not yet seen the acknowledge, and otherwise the block stays unconfigured, discarding frames, until software requests another update. STATUS shows which.
+
+A ring reset clears the ring node, including words in flight, and the update request. It leaves the staging registers and the pixel domain alone. An update that the pixel domain has already taken completes, and its busy level keeps further staging writes refused until it has. An update not yet taken may be taken in the few cycles that the request needs to cross. Either way the shadows copy staging registers that cannot change during the copy, so a frame is processed with the old or the new configuration, never a mixture.
+
+While a domain's reset is asserted and for 2 cycles of its clock after the reset is released, its ports accept nothing: stream beats and ring words presented then are ignored, and ``m_tvalid`` and ``ring_out_valid`` are low. A beat or word presented 3 or more cycles after release is accepted, and a TUSER presented then takes a pending update.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop except those of the two reset synchronizers is a scan flip-flop. Eight chains are stitched after placement: chains 0 to 6 on ``clk``, balanced, and chain 7 on ``ring_clk``, so no chain crosses clocks. ``scan_en`` selects shift and is the test enable of every clock gate. Clock gates (``shp_clock_gate``) gate each pipeline stage by its valid bit, the line buffer packing and unpacking registers, the shadows and the staging registers. A gate that clocks registers with a synchronous reset is enabled during reset.
+
+Line buffer
+-----------
+
+Organization
+~~~~~~~~~~~~
+
+The eight macros form four line slots of two macros. Word w of a line holds pixels 12w to 12w+11 in bits 119:0 (pixel 12w+j in bits 10j+9:10j) and lives in macro w mod 2 of its slot at address w/2. A 4,096-pixel line needs 342 words, 171 in each macro. Rows are written into slots in rotation: a row that ends without error advances the slot pointer, and the row after a broken row reuses the broken row's slot. The rotation runs on across frames.
+
+While input row r+2 arrives, the slots hold rows r-2 to r+1. Row r+2 is written into the slot of row r-2, each word after that word's last read. Each write waits in a holding register and is written in the first cycle in which its macro has no read, so a macro never has more than one access in a cycle. The replica lines read only the slots, and since they start no later than the next frame's row 0 and the slot pointer advances only on complete rows, every slot is read before it is written again.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+The read and write schedule, its line turn and the worst case over all legal widths are given in this section by the line buffer design, together with the prefetch depth that the window stage needs.
+
+Pipeline
+--------
+
+Stage registers carry the stage in their names (``st01_`` to ``st11_``). Stage 1 is the input register and stage 2 the window register. Stages 3 to 11, whose paths start at the window register or later, must each use 75% to 100% of the period at the slow corner on the routed database. The first cut:
+
+=====  ======================================================================
+stage  work
+=====  ======================================================================
+1      input register, counters, line buffer read and write requests
+2      live row joined with the four unpacked rows, edge replication, window
+3      the twelve differences, kernel products as carry-save trees; 3x3 min/max
+4      final adds and absolute values of the N responses
+5      argmax, orthogonal response, direction register (cloned after placement)
+6      coherence from the ratio; tap select and filter pre-adds in parallel
+7      coefficient products
+8      filter sums; gain table lookup
+9      gain products
+10     detail sum and coring
+11     add to the centre pixel, clamp, round, saturate, output register
+=====  ======================================================================
+
+The first placed timing moves the cuts. The latency cap of 21 cycles leaves room to split a stage that cannot meet 1 GHz, provided each half keeps 750 ps of logic.
+
+Floorplan and clocking
+----------------------
+
+The main sizes follow from the cell area after scan replacement and the SRAM area (8 x 16.72 x 84 um = 11,236 um2). At 54% starting utilization the core area is (cells + SRAMs) / 0.54, and the core is 1.8 times as wide as it is tall. The measured figures and the derived outline are recorded here at RTL freeze.
+
+The SRAMs stand in one row flush with the north core edge, from the west edge eastwards, as four line slots. In each slot the west macro is placed R180 and the east one MX, so their pins face a shared channel of about 16 um with the clock and control pins at its south end. The row is 4 x (2 x 16.72 + 16) = 197.8 um wide and 84 um tall. The datapath runs west to east under it: the input and line buffer control at the west end, the window under slots 1 and 2, the gradient bank under slots 3 and 4, then direction, filters, gain and clamp, with the output registers at the east edge, south half. The ring node sits in the northeast corner under the ring pins.
+
+The stream inputs are on the west edge below y = 50 um, under the SRAM row, because the west macro's obstruction covers the edge above it. ``clk`` is the southmost west pin with ``rst_n`` next to it. The outputs are on the east edge, south half, and the ring and scan ports on the north edge, east of the SRAM row.
+
+The ``clk`` root is a buffer at the pin in the southwest corner. A trunk on M6 and M7 runs east along the datapath strip with taps for the channels and the east region. Insertion delay is at most 350 ps over every sink and skew at most 80 ps over each clock's flip-flops, at the slow corner. The SRAM clock pins are tapped about 40 ps ahead of the registers that drive them, to ease their 50 ps input hold. Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6 and over the SRAMs, and a mesh on M8 and M9 with the supply pins on M9, sized for 3% static drop at the slow corner with 2 mW for each SRAM.
