@@ -213,7 +213,7 @@ The pixel domain works from shadow copies of the staging registers. Writing CTRL
 4. When the token has passed the last stage, busy clears and the acknowledge is set.
 5. The ring clears the request on seeing the acknowledge, and the pixel domain clears the acknowledge on seeing the request low.
 
-The update is pending while the request, the synchronized busy or the synchronized acknowledge is high. While it is pending, every staging write and every write of CTRL bit 0 is refused (RESULT 3). The shadows therefore never see a staging register change while they copy it, and the token does not depend on the new frame being well formed, so a frame broken by a wrong LINE_WIDTH still completes the update and software can correct the width.
+The update is pending while the request, the synchronized busy or the synchronized acknowledge is high, and for 3 ``ring_clk`` cycles after the request falls. The extra cycles cover a pixel reset that clears the acknowledge while the request's fall is still crossing, in which case a frame can take the request once more. While it is pending, every staging write and every write of CTRL bit 0 is refused (RESULT 3). The shadows therefore never see a staging register change while they copy it, and the token does not depend on the new frame being well formed, so a frame broken by a wrong LINE_WIDTH still completes the update and software can correct the width.
 
 Clocks and resets
 -----------------
@@ -232,7 +232,9 @@ A pixel reset clears the stream control, the line buffer control, the pipeline v
 
 A ring reset clears the ring node, including words in flight, and the update request. It leaves the staging registers and the pixel domain alone. An update that the pixel domain has already taken completes, and its busy level keeps further staging writes refused until it has. An update not yet taken may be taken in the few cycles that the request needs to cross. Either way the shadows copy staging registers that cannot change during the copy, so a frame is processed with the old or the new configuration, never a mixture.
 
-While a domain's reset is asserted and for 2 cycles of its clock after the reset is released, its ports accept nothing: stream beats and ring words presented then are ignored, and ``m_tvalid`` and ``ring_out_valid`` are low. A beat or word presented 3 or more cycles after release is accepted, and a TUSER presented then takes a pending update.
+At power-up the update request is undefined until the ring domain has seen a ``ring_clk`` edge in reset, so ``rst_n`` must not be released before ``ring_rst_n``. Releasing both together is allowed.
+
+While a domain's reset is asserted and for 2 cycles of its clock after the reset is released, its ports accept nothing: stream beats and ring words presented then are ignored, and ``m_tvalid`` and ``ring_out_valid`` are low from the first edge of their clock after the reset is asserted. A beat or word presented 3 or more cycles after release is accepted, and a TUSER presented then takes a pending update.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +254,33 @@ While input row r+2 arrives, the slots hold rows r-2 to r+1. Row r+2 is written 
 Access schedule
 ~~~~~~~~~~~~~~~
 
-The read and write schedule, its line turn and the worst case over all legal widths are given in this section by the line buffer design, together with the prefetch depth that the window stage needs.
+Every line that completes windows (rows 2 to H-1 and the two replica lines) reads its buffered rows one word at a time, and all the slots it uses are read in the same cycle at the same address. Rows 2 and 3 of a frame and the second replica line skip the slots whose rows they do not use. Each slot has a capture register and an unpack register, and the window stage takes the column pair of the current beat from the unpack register. At most two words per slot are held or in flight ahead of the beat that uses them. A read is decided one cycle before its access, from registered state and the take of that cycle, so the macro's address, write enable and chip enable come from registers. The chip enable of a conditional read (below) passes one gate with the take of its own cycle. The read data is valid in the cycle after the access and is registered in that cycle, into the unpack register when it is empty and otherwise into the capture register.
+
+With two words already held, the next read may go out only in the cycle of a beat that frees a place, that is the last beat of a word. For a replica line that beat is certain. For a live line the read is conditional and is cancelled if the beat does not arrive, in which case it is tried again in the next cycle. In a line with no idle cycle, word w+2 is therefore read in the cycle in which the last beat of word w is at stage 1, six cycles before its first beat is used.
+
+A completed word goes into the holding register of its side (even or odd word) at the end of the cycle of its last beat and is written two cycles later, unless a read of the same macro falls in that cycle. Reads always go first, and the write slips by a cycle. Because each side has its own holding register, two words that complete in consecutive cycles (a last word of one beat) never collide.
+
+A line is queued at the first beat of the row before it, so its newest row is still being stored. Such a line reads word w only after word w of that row has been completed and written, and no line reads a word while it waits in a holding register. This rule matters after a long gap between frames, when the second replica line ends long before row 1 of the next frame has been stored. The oldest row of a line is overwritten by the live row, word w after word w has been read for the current line, because that read precedes the first beat of word w.
+
+At a line turn the next line's first two words are read while the last words of the current line are written into the slot that the next line reads as its newest row. The table gives the access cycles for each length k of the last word (k = B - 6(N-1) for a line of B beats and N words), counted from the cycle t in which the TLAST beat is at stage 1, with no idle cycle.
+
+===  ==============================  ==============================  ================
+k    reads of the next line,         writes of words N-2 and N-1     write slip
+     words 0, 1 and 2                                                (cycles)
+===  ==============================  ==============================  ================
+1    t-1, t, t+6                     t+1, t+2                        2
+2    t-2, t, t+6                     t (t+1 for odd N), t+2          2 (3 for odd N)
+3    t-3, t, t+6                     t-1, t+2                        2
+4    t-4, t, t+6                     t-2, t+2                        2
+5    t-5, t, t+6                     t-3, t+2                        2
+6    t-6, t, t+6                     t-4, t+2                        2
+===  ==============================  ==============================  ================
+
+Over all legal widths with no idle cycle, a write therefore waits at most one cycle behind a read. This happens only for a last word of two beats and an odd word count, which are the widths of 4 modulo 24 pixels (52, 76, and so on up to 4,084). The tightest read is the next line's word 0 for k = 1. It is read in cycle t-1 and goes from the macro output straight into the unpack register at the end of cycle t, one cycle before its first beat is at stage 1. For every other k it waits at least one cycle in the capture register, and 4,096 pixels (k = 2 with an even word count) is such a width.
+
+With idle cycles the conditional read of a word is repeated until its beat arrives, and it can hold off the write of the word before it on the same side for that time. The beat that it waits for completes a word of the other side, so neither holding register overflows.
+
+The replica lines of a frame follow the same schedule, counted from the frame's last TLAST and with every read certain because a replica beat comes in every cycle. Beside them, rows 0 and 1 of the next frame are written into the slots of rows H-4 and H-3 when no frame broke in between. Each word of row 0 is written at least two cycles after its last beat, which is no earlier than the same beat of the first replica line, and row 1 begins no earlier than the second replica line because of the frame gap rule. Both replica lines have therefore read every word of those slots before it is overwritten, and a write that meets a replica read of the same macro slips by a cycle as above. When the next frame starts at the minimum gap, row 2 begins in the cycle of the second replica line's last replica beat, and its first two words are read at the end of that line exactly as at a line turn. Row 1 of the new frame, its newest row, has completed its words 0 and 1 at least four cycles before they are read, so the rule above does not delay them.
 
 Pipeline
 --------
