@@ -90,7 +90,7 @@ where round() rounds half away from zero. The kernels are antisymmetric, K_i(-dx
 
     G_i = sum over the half plane of K_i(dx, dy) * (p(dx, dy) - p(-dx, -dy))
 
-and the twelve differences are shared by all orientations. The magnitude is A_i = |G_i|. With these kernels the sum of the positive entries is at most 33, so A_i <= 33,759 (16 bits). The tables for every allowed N come from the script in ``model/shp_tables.py``. For N = 8 (rows dy = -2 to 2, columns dx = -2 to 2):
+and the twelve differences are shared by all orientations. The magnitude is A_i = |G_i|. With these kernels A_i is at most 33,759 for N = 6 and 8, and at most 35,805 for N = 10 and 12, so 16 bits hold it. The tables for every allowed N come from the script in ``model/shp_tables.py``. For N = 8 (rows dy = -2 to 2, columns dx = -2 to 2):
 
 =====  ==========================================================================
 i      K_i
@@ -143,7 +143,7 @@ With the signed 8-bit coefficients ALONG0 to ALONG2 and ACROSS0 to ACROSS2, and 
     F_along  = ALONG0 * p(0, 0)  + ALONG1 * (p(u1) + p(-u1))  + ALONG2 * (p(u2) + p(-u2))
     F_across = ACROSS0 * p(0, 0) + ACROSS1 * (p(v1) + p(-v1)) + ACROSS2 * (p(v2) + p(-v2))
 
-Each lies within +-1,178,496 (22 bits signed). A band-pass setting has a zero sum (ALONG0 + 2 ALONG1 + 2 ALONG2 = 0), but any values are accepted.
+Each lies within +-654,720 (21 bits signed). A band-pass setting has a zero sum (ALONG0 + 2 ALONG1 + 2 ALONG2 = 0), but any values are accepted.
 
 Gain and coring
 ~~~~~~~~~~~~~~~
@@ -152,7 +152,7 @@ The gains are unsigned Q2.6 values from the two 16-entry tables, indexed by the 
 
     D = g_along * F_along + g_across * F_across
 
-in units of 1/64 of the filter output (31 bits signed). Coring with the threshold T = CORING * 64 gives
+in units of 1/64 of the filter output, within +-333,907,200 (30 bits signed). Coring with the threshold T = CORING * 64 gives
 
     E = 0         if |D| <= T
     E = D - T     if D > T

@@ -5,7 +5,7 @@ module shp_coherence
 (
   input  logic [MAGNITUDE_BITS-1:0] strongest,
   input  logic [MAGNITUDE_BITS-1:0] orthogonal,
-  output logic [COHERENCE_BITS-1:0] coherence
+  output logic [GAIN_ENTRIES-1:0]   coherence
 );
 
   localparam int STEPS = (1 << COHERENCE_BITS) - 1;
@@ -83,18 +83,16 @@ module shp_coherence
 
   assign at_least[STEPS+1] = 1'b0;
 
-  // Encode the thermometer code, which is zero when A_d is zero
+  // Keep the coherence one-hot, because it selects a gain entry and a one-hot code
+  // falls straight out of the thermometer code. A_d = 0 selects entry 0.
   always_comb begin
     coherence = '0;
-    for (int b = 0; b < COHERENCE_BITS; b++) begin
-      for (int q = 1; (q << b) <= STEPS; q += 2) begin
-        if (at_least[q << b] && !at_least[(q + 1) << b]) begin
-          coherence[b] = 1'b1;
-        end
-      end
+    coherence[0] = !at_least[1];
+    for (int k = 1; k <= STEPS; k++) begin
+      coherence[k] = at_least[k] && !at_least[k+1];
     end
     if (strongest == '0) begin
-      coherence = '0;
+      coherence = GAIN_ENTRIES'(1);
     end
   end
 

@@ -341,12 +341,13 @@ module shp_datapath
     shadow_overshoot <= early_overshoot;
   end
 
-  // Load the final shift for stage 11 by enable, since four flops do not pay for a gate
-  logic [SHIFT_BITS-1:0] shadow_shift;
+  // Load the final shift for stage 11 by enable, since eight flops do not pay for a gate.
+  // Each pixel has its own copy to halve the fanout into the shifters.
+  logic [PAIR_PIXELS-1:0][SHIFT_BITS-1:0] shadow_shift;
 
   always_ff @(posedge clk) begin
     if (st09_token) begin
-      shadow_shift <= early_shift;
+      shadow_shift <= {PAIR_PIXELS{early_shift}};
     end
   end
 
@@ -470,7 +471,7 @@ module shp_datapath
   end
 
   // Stage 6: coherence and steered taps
-  logic [PAIR_PIXELS-1:0][COHERENCE_BITS-1:0] coherence;
+  logic [PAIR_PIXELS-1:0][GAIN_ENTRIES-1:0]   coherence;
   logic [PAIR_PIXELS-1:0][PAIR_SUM_BITS-1:0]  along_inner;
   logic [PAIR_PIXELS-1:0][PAIR_SUM_BITS-1:0]  along_outer;
   logic [PAIR_PIXELS-1:0][PAIR_SUM_BITS-1:0]  across_inner;
@@ -493,7 +494,7 @@ module shp_datapath
     );
   end
 
-  logic [PAIR_PIXELS-1:0][COHERENCE_BITS-1:0] st06_coherence;
+  logic [PAIR_PIXELS-1:0][GAIN_ENTRIES-1:0]   st06_coherence;
   logic [PAIR_PIXELS-1:0][PAIR_SUM_BITS-1:0]  st06_along_inner;
   logic [PAIR_PIXELS-1:0][PAIR_SUM_BITS-1:0]  st06_along_outer;
   logic [PAIR_PIXELS-1:0][PAIR_SUM_BITS-1:0]  st06_across_inner;
@@ -548,7 +549,7 @@ module shp_datapath
   logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0]    st07_along_carry;
   logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0]    st07_across_sum;
   logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0]    st07_across_carry;
-  logic [PAIR_PIXELS-1:0][COHERENCE_BITS-1:0] st07_coherence;
+  logic [PAIR_PIXELS-1:0][GAIN_ENTRIES-1:0]   st07_coherence;
   pixel_pair_t                                st07_centre;
   pixel_pair_t                                st07_minimum;
   pixel_pair_t                                st07_maximum;
@@ -568,8 +569,8 @@ module shp_datapath
   end
 
   // Stage 8: filter sums and gain lookup
-  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0] along_filter;
-  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0] across_filter;
+  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0]      along_filter;
+  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0]      across_filter;
   logic [PAIR_PIXELS-1:0][GAIN_DIGITS-1:0][2:0] along_gain_digit;
   logic [PAIR_PIXELS-1:0][GAIN_DIGITS-1:0][2:0] across_gain_digit;
 
@@ -577,17 +578,17 @@ module shp_datapath
   for (genvar p = 0; p < PAIR_PIXELS; p++) begin : gen_st08
     assign along_filter[p] = st07_along_sum[p] + st07_along_carry[p];
     assign across_filter[p] = st07_across_sum[p] + st07_across_carry[p];
-    assign along_gain_digit[p] = gain_digits(shadow_gain_along[st07_coherence[p]]);
-    assign across_gain_digit[p] = gain_digits(shadow_gain_across[st07_coherence[p]]);
+    assign along_gain_digit[p] = gain_digits(gain_entry(shadow_gain_along, st07_coherence[p]));
+    assign across_gain_digit[p] = gain_digits(gain_entry(shadow_gain_across, st07_coherence[p]));
   end
 
-  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0] st08_along_filter;
-  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0] st08_across_filter;
+  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0]      st08_along_filter;
+  logic [PAIR_PIXELS-1:0][FILTER_BITS-1:0]      st08_across_filter;
   logic [PAIR_PIXELS-1:0][GAIN_DIGITS-1:0][2:0] st08_along_gain_digit;
   logic [PAIR_PIXELS-1:0][GAIN_DIGITS-1:0][2:0] st08_across_gain_digit;
-  pixel_pair_t                             st08_centre;
-  pixel_pair_t                             st08_minimum;
-  pixel_pair_t                             st08_maximum;
+  pixel_pair_t                                  st08_centre;
+  pixel_pair_t                                  st08_minimum;
+  pixel_pair_t                                  st08_maximum;
 
   always_ff @(posedge clock_st08) begin
     st08_first <= st07_first;
@@ -682,7 +683,7 @@ module shp_datapath
       .centre  (st10_centre[p]),
       .lower   (st10_lower[p]),
       .upper   (st10_upper[p]),
-      .shift   (shadow_shift),
+      .shift   (shadow_shift[p]),
       .pixel   (sharpened[p])
     );
   end

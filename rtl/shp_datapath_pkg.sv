@@ -48,6 +48,14 @@ package shp_datapath_pkg;
     return digit;
   endfunction
 
+  // Select a gain table entry with a one-hot code
+  function automatic logic [GAIN_BITS-1:0] gain_entry(logic [GAIN_ENTRIES-1:0][GAIN_BITS-1:0] table_entries, logic [GAIN_ENTRIES-1:0] select);
+    gain_entry = '0;
+    for (int k = 0; k < GAIN_ENTRIES; k++) begin
+      gain_entry = gain_entry | (table_entries[k] & {GAIN_BITS{select[k]}});
+    end
+  endfunction
+
   // Recode an unsigned gain, whose top digit is 0 or 1
   function automatic logic [GAIN_DIGITS-1:0][2:0] gain_digits(logic [GAIN_BITS-1:0] gain);
     logic [2*GAIN_DIGITS:0] recoded;
