@@ -18,6 +18,7 @@
 #   3  send the next word: 27:24 kind (0 plain, 1 CTRL.UPDATE, 2 STATUS read), 15:8 tag
 #   4  ring reset for 15:0 cycles from the next cycle (no cycle)
 #   5  poll STATUS until no update is pending: 7:0 update tag
+#   6  read STATUS in each of 15:0 cycles (checked for a PENDING that sets again)
 #   f  end
 # NAME.exp, output beats from address 0, in completing-cycle order:
 #   0  beat completing in the cursor cycle: 19:0 TDATA, 20 TUSER, 21 TLAST; cursor + 1
@@ -170,6 +171,31 @@ def image_mixed(width, height, rng):
     return rng.choice(makers)(width, height, rng)
 
 
+DATAPATH = None
+
+
+def last_pair(image, registers):
+    """Output pixels of the bottom right pair of an image under a set of registers."""
+    global DATAPATH
+    if DATAPATH is None:
+        DATAPATH = m.Datapath(m.read_orientations())
+    height, width = len(image), len(image[0])
+    config = m.Config(registers)
+    return [DATAPATH.pixel(m.frame_window(image, width, height, x, height - 1), config)
+            for x in (width - 2, width - 1)]
+
+
+def telling_image(rng, width, height, old, new):
+    """An image whose last pair differs in both pixels between two sets of registers."""
+    makers = [image_noise, image_edge, image_disc, image_text, image_extremes, image_gradient]
+    for _ in range(500):
+        image = rng.choice(makers)(width, height, rng)
+        before, after = last_pair(image, old), last_pair(image, new)
+        if before[0] != after[0] and before[1] != after[1]:
+            return image
+    raise RuntimeError("no image tells the two register sets apart")
+
+
 # Case builder
 
 class Case:
@@ -305,6 +331,10 @@ class Case:
     def poll(self, tag=None, rounds=1):
         self.ring.append((m.RING_POLL << 28) | ((self.tag if tag is None else tag) & 0xFF))
         self.ring_time += 4 * RING * rounds
+
+    def watch(self, count):
+        self.ring.append((m.RING_WATCH << 28) | count)
+        self.ring_time += count * RING
 
     def write(self, address, value, hop=0):
         return self.send(m.ring_word(m.COMMAND_WRITE, hop, address, value))
@@ -649,6 +679,42 @@ def case_update():
     info = case.synthetic_frame(520, 4, rng.getrandbits(32))
     done = case.status(info["end"] + 100)
     case.idle_until(done + 40)
+
+    # Back-to-back frames, each taking an update of one group of shadows. The first frame's
+    # last pair is the window right ahead of the load token, and its image is drawn so that
+    # the new group would change that pair, as a shadow loading a cycle early would.
+    registers = configuration(48, 6, coring=0, overshoot=1023)
+    ready = case.update(case.cycle + 150, registers)
+    case.idle_until(ready)
+    info = case.synthetic_frame(48, 6, rng.getrandbits(32))
+    case.idle_until(info["end"] + 60)
+    groups = [
+        {**{m.ADDRESS_GAIN_ALONG + c: 96 - 3 * c for c in range(16)},
+         **{m.ADDRESS_GAIN_ACROSS + c: 20 + 7 * c for c in range(16)}},
+        {m.ADDRESS_ALONG0: 24, m.ADDRESS_ALONG0 + 1: -8 & 0xFFFF, m.ADDRESS_ALONG0 + 2: -4 & 0xFFFF,
+         m.ADDRESS_ACROSS0: 48, m.ADDRESS_ACROSS0 + 1: -16 & 0xFFFF, m.ADDRESS_ACROSS0 + 2: -8 & 0xFFFF},
+        {m.ADDRESS_CORING: 3, m.ADDRESS_OVERSHOOT: 40},
+        {m.ADDRESS_SHIFT: 9},
+    ]
+    for changes in groups:
+        case.ring_wait(case.cycle)
+        case.poll()
+        for address, value in sorted(changes.items()):
+            case.write(address, value)
+        case.idle_until(int(case.ring_time) + 10)
+
+        # Request the update inside the first frame, so that the second one takes it
+        new_registers = {**registers, **changes}
+        info = case.frame(telling_image(rng, 48, 6, registers, new_registers))
+        case.ring_wait(info["first"] + 2)
+        case.request_update()
+        ready = int(case.ring_time + 3 * RING) + 8
+        case.mark(m.PIXEL_REQUEST, case.tag, ready)
+        if ready > info["last_tlast"]:
+            raise RuntimeError("update: back-to-back request not ready inside the first frame")
+        info = case.frame(image_mixed(48, 6, rng))
+        case.idle_until(info["end"] + 60)
+        registers = new_registers
     return case
 
 
@@ -1005,6 +1071,30 @@ def case_pixel_reset():
         # The next frame takes the update again or is ignored, never mixed
         case.idle(40)
         info = case.synthetic_frame(32, 4, 0x600 + case.cycle)
+        case.idle_until(info["end"] + 20)
+        case.idle_until(case.withdraw(case.cycle + 20) + 10)
+
+    # Pixel reset while the acknowledge crosses to the ring, with a TUSER at the first edge
+    # that accepts one. Where the request has fallen but its fall has not yet crossed, that
+    # frame takes the update once more, and STATUS, read in every ring cycle, must show
+    # PENDING throughout.
+    for offset in range(12, 56):
+        ready = case.update(case.cycle + 20, {m.ADDRESS_ALONG0: rng.randint(0, 60)})
+        tag = case.tag
+        case.idle_until(ready)
+        take = case.cycle + 10
+        reset = take + offset
+        case.ring_wait(take)
+        case.watch(16)
+
+        case.idle_until(take)
+        case.synthetic_frame(32, 4, 0x800 + take, until=reset)
+        case.idle_until(reset)
+        case.new_choice()
+        case.mark_choice(m.PIXEL_WITHDRAW, tag, 0, reset)
+        case.pixel_reset(PIXEL_RESET)
+        case.idle(2)
+        info = case.synthetic_frame(32, 4, 0x900 + case.cycle)
         case.idle_until(info["end"] + 20)
         case.idle_until(case.withdraw(case.cycle + 20) + 10)
 

@@ -61,6 +61,7 @@ RING_IDLE = 0x2
 RING_SEND = 0x3
 RING_RESET = 0x4
 RING_POLL = 0x5
+RING_WATCH = 0x6
 RING_END = 0xF
 SEND_PLAIN = 0
 SEND_UPDATE = 1
@@ -677,6 +678,7 @@ def run_ring(operations):
         cycle = 0
         placed = []
         resets = []
+        watches = []
         for item in segment:
             if item[0] == "send":
                 placed.append((cycle, item))
@@ -687,6 +689,10 @@ def run_ring(operations):
                     cycle += item[1] & 0xFFFF
                 elif operation == RING_RESET:
                     resets.append((cycle, item[1] & 0xFFFF))
+                elif operation == RING_WATCH:
+                    # STATUS reads checked by the testbench alone, one a cycle
+                    watches.append((cycle, item[1] & 0xFFFF))
+                    cycle += item[1] & 0xFFFF
                 else:
                     raise ModelError(f"unknown ring operation {item[1]:#010x}")
             else:
@@ -694,6 +700,9 @@ def run_ring(operations):
         for start, length in resets:
             if cycle - start < length + 2:
                 raise ModelError("ring reset window runs into a wait or poll")
+            for first, count in watches:
+                if first <= start + length + 1 and start - 1 <= first + count - 1:
+                    raise ModelError("STATUS watch overlaps a ring reset")
 
         applied = set()
         for cycle, item in placed:

@@ -595,6 +595,7 @@ module shp_tb;
     int kind;
     int tag;
     bit poll;
+    bit status;
   } response_t;
 
   response_t responses [$];
@@ -602,15 +603,24 @@ module shp_tb;
   bit poll_seen;
   logic [31:0] poll_data;
   int ring_words_checked;
+  int status_reads;
+  bit pending_clear_seen;
+  int pending_clear_cycle;
   logic [31:0] ring_junk;
+
+  localparam logic [31:0] STATUS_READ = {2'd1, 2'd0, 1'b0, 2'd0, 1'b0, 8'h01, 16'h0000};
+  localparam logic [31:0] STATUS_REPLY = {2'd1, 2'd0, 1'b1, 2'd0, 1'b0, 8'h01, 16'h0000};
+  localparam logic [31:0] STATUS_MASK = 32'hFFFF_FCE0;
 
   task automatic ring_step(input bit valid, input logic [31:0] word);
     @(negedge ring_clk);
     ring_cycle++;
     ring_junk = next_junk(ring_junk);
     ring_rst_n = ring_reset_remaining == 0;
-    if (ring_reset_remaining > 0)
+    if (ring_reset_remaining > 0) begin
       ring_reset_remaining--;
+      pending_clear_seen = 1'b0;
+    end
     ring_in_valid = valid;
     ring_in_data = valid ? word : ring_junk;
   endtask
@@ -619,16 +629,17 @@ module shp_tb;
     response_t response;
     for (int round = 0; round < POLL_LIMIT; round++) begin
       poll_seen = 1'b0;
-      ring_step(1'b1, {2'd1, 2'd0, 1'b0, 2'd0, 1'b0, 8'h01, 16'h0000});
+      ring_step(1'b1, STATUS_READ);
       response.due = ring_cycle + 2;
-      response.word = {2'd1, 2'd0, 1'b1, 2'd0, 1'b0, 8'h01, 16'h0000};
-      response.mask = 32'hFFFF_FCE0;
+      response.word = STATUS_REPLY;
+      response.mask = STATUS_MASK;
       response.window = 1'b0;
       response.window_start = 0;
       response.window_end = 0;
       response.kind = 0;
       response.tag = tag;
       response.poll = 1'b1;
+      response.status = 1'b1;
       responses.push_back(response);
       while (!poll_seen)
         ring_step(1'b0, '0);
@@ -639,6 +650,25 @@ module shp_tb;
       end
     end
     fail($sformatf("update still pending after %0d STATUS reads", POLL_LIMIT));
+  endtask
+
+  // Read STATUS in every ring cycle, so that no cycle of PENDING goes unseen
+  task automatic watch_status(input int count);
+    response_t response;
+    for (int i = 0; i < count; i++) begin
+      ring_step(1'b1, STATUS_READ);
+      response.due = ring_cycle + 2;
+      response.word = STATUS_REPLY;
+      response.mask = STATUS_MASK;
+      response.window = 1'b0;
+      response.window_start = 0;
+      response.window_end = 0;
+      response.kind = 0;
+      response.tag = 0;
+      response.poll = 1'b0;
+      response.status = 1'b1;
+      responses.push_back(response);
+    end
   endtask
 
   initial begin
@@ -654,6 +684,9 @@ module shp_tb;
     ring_in_data = '0;
     ring_reset_remaining = 0;
     ring_words_checked = 0;
+    status_reads = 0;
+    pending_clear_seen = 1'b0;
+    pending_clear_cycle = 0;
     ring_junk = 32'h8765_4321;
     poll_seen = 1'b0;
     poll_data = '0;
@@ -700,11 +733,13 @@ module shp_tb;
             response.kind = int'(operation[27:24]);
             response.tag = int'(operation[15:8]);
             response.poll = 1'b0;
+            response.status = operation[27:24] == 4'd2;
             responses.push_back(response);
           end
         end
         4'h4: ring_reset_remaining = int'(operation[15:0]);
         4'h5: poll_update(int'(operation[7:0]));
+        4'h6: watch_status(int'(operation[15:0]));
         4'hF: begin
           ring_done = 1'b1;
           $display("cycle %0d: ring stimulus finished", cycle);
@@ -743,6 +778,19 @@ module shp_tb;
           if (response.kind == 1) begin
             update_answered[response.tag] = 1'b1;
             update_answer_cycle[response.tag] = cycle;
+            pending_clear_seen = 1'b0;
+          end
+
+          // Check that PENDING sets again only after an update request or a ring reset
+          if (response.status) begin
+            status_reads++;
+            if (ring_out_data[8] && pending_clear_seen)
+              fail($sformatf("STATUS PENDING set again, clear since ring cycle %0d with no update requested",
+                             pending_clear_cycle));
+            if (!ring_out_data[8] && !pending_clear_seen) begin
+              pending_clear_seen = 1'b1;
+              pending_clear_cycle = ring_cycle;
+            end
           end
           if (response.poll) begin
             poll_data = ring_out_data;
@@ -794,6 +842,7 @@ module shp_tb;
                test_name, first_only, second_only, both);
     $display("run %s: %0d output beats checked (%0d optional seen, %0d optional dropped), %0d ring words checked, %0d cycles",
              test_name, beats_checked, optional_seen, optional_missing, ring_words_checked, cycle);
+    $display("run %s: %0d STATUS reads checked for a PENDING that sets again", test_name, status_reads);
     if (latency_known)
       $display("FIGURE latency_cycles %0d", latency);
     if (test_name == "workload") begin
