@@ -121,23 +121,23 @@ module shp_scan_tb;
   endtask
 
   // Find the delay and inversion at which the output follows the input
-  function automatic int measured_length(input int chain, input int cycles, output logic inverted);
+  task automatic measure(input int chain, input int cycles, output int length, output logic inverted);
     logic parity;
     logic matched;
-    for (int delay = 1; delay <= cycles - MARGIN; delay++) begin
+    length = 0;
+    inverted = 1'bx;
+    for (int delay = 1; length == 0 && delay <= cycles - MARGIN; delay++) begin
       parity = received[chain][delay - 1] ^ sent[chain][0];
       matched = (parity === 1'b0 || parity === 1'b1);
       for (int cycle = delay; matched && cycle < cycles; cycle++) begin
         matched = ((received[chain][cycle] ^ sent[chain][cycle - delay + 1]) === parity);
       end
       if (matched) begin
+        length = delay;
         inverted = parity;
-        return delay;
       end
     end
-    inverted = 1'bx;
-    return 0;
-  endfunction
+  endtask
 
   // Judge the chains of one clock
   task automatic judge(input bit ring_side, input int cycles, input string phase);
@@ -163,19 +163,19 @@ module shp_scan_tb;
         end
       end
       if (mismatches == 0 && unknowns == 0) begin
-        $display("scan: %s: chain %0d on %s, length %0d, %s: pass (%0d bits compared)", phase, chain,
+        $display("scan: %0s: chain %0d on %0s, length %0d, %0s: pass (%0d bits compared)", phase, chain,
                  ring_side ? "ring_clk" : "clk", length, CHAIN_INVERTED[chain] ? "inverting" : "not inverting",
                  cycles - length + 1);
       end else begin
-        found = measured_length(chain, cycles, found_inverted);
-        $display("scan: %s: chain %0d on %s: FAIL, %0d mismatches and %0d unknowns against length %0d %s",
+        measure(chain, cycles, found, found_inverted);
+        $display("scan: %0s: chain %0d on %0s: FAIL, %0d mismatches and %0d unknowns against length %0d, %0s",
                  phase, chain, ring_side ? "ring_clk" : "clk", mismatches, unknowns, length,
                  CHAIN_INVERTED[chain] ? "inverting" : "not inverting");
         if (found > 0) begin
-          $display("scan: %s: chain %0d shifts as a chain of length %0d, %s", phase, chain, found,
+          $display("scan: %0s: chain %0d shifts as a chain of length %0d, %0s", phase, chain, found,
                    found_inverted ? "inverting" : "not inverting");
         end else begin
-          $display("scan: %s: chain %0d output follows its input at no delay up to %0d", phase, chain,
+          $display("scan: %0s: chain %0d matches its input at no delay from 1 to %0d", phase, chain,
                    cycles - MARGIN);
         end
         error_count++;

@@ -1,0 +1,140 @@
+# Timing ECO on the routed design
+
+source flow/open.tcl
+open_checkpoint route
+set ::clock_tree_built 1
+read_constraints
+open_report eco
+
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells [lsearch -all -inline -not $dont_use_cells SDF*]]
+
+# Read parasitics
+# Sign-off's own SPEF serves when a sign-off run on this routed database left
+# it. Otherwise the flow extracts with the kit's rules, which sign-off also
+# uses on ASAP7.
+set route_db $build_dir/route/$design_name.odb
+set signoff_spef $build_dir/signoff/$design_name/parasitics
+set spef_ready 1
+foreach corner [list $slow_corner $fast_corner] {
+  set spef $signoff_spef/$corner.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $route_db]} {
+    set spef_ready 0
+  }
+}
+if {$spef_ready} {
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $signoff_spef/$corner.spef
+  }
+  report_line "parasitics from sign-off's SPEF"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco/$design_name.spef
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build_dir/eco/$design_name.spef
+  }
+  report_line "parasitics from the flow's extraction"
+}
+report_timing_summary "routed"
+
+# Count what is left to fix
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+report_line [format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $setup_slack $hold_slack $slew_violations $capacitance_violations]
+
+# Copy the database through when nothing fails
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $capacitance_violations == 0} {
+  report_line "nothing to fix, routed database copied through unchanged"
+  close $report
+  file copy -force $route_db $build_dir/eco/$design_name.odb
+  file copy -force $build_dir/route/$design_name.def $build_dir/eco/$design_name.def
+  puts "eco: wrote $build_dir/eco/$design_name.odb"
+  exit 0
+}
+
+# Record the placement before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed parasitics
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Legalize new and resized cells only
+# Unchanged cells are locked so that their wiring stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wiring of every touched net
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  if {[dict exists $before $name]} {
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+report_line "repair added $added cells and changed $changed, rerouting [dict size $touched] nets"
+
+# Reroute the touched nets
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco/drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+report_line "detailed route: [drt::detailed_route_num_drvs] DRC markers"
+
+# Fill and write before extraction
+set fill_cells {}
+foreach flavour $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_[vt_suffix $flavour] FILLERxp5_ASAP7_75t_[vt_suffix $flavour]
+}
+filler_placement $fill_cells
+global_connect
+write_checkpoint eco
+write_def $build_dir/eco/$design_name.def
+
+# Time the result
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/$design_name.spef
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $build_dir/eco/$design_name.spef
+}
+report_timing_summary "after ECO"
+close $report
