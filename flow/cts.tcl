@@ -61,6 +61,74 @@ foreach inst [$block getInsts] {
 }
 report_line "parked [llength $parked] SRAM clock pins"
 
+# Clone the large clock gates
+# A stage gate clocks up to 800 registers spread along the whole datapath
+# strip, so its tree ran from the strip's centre back out to both ends, and
+# the tree builder delayed every other branch to match (360 ps of insertion).
+# Each gate is split by x into groups of at most 128 registers, and each copy
+# sits at the centre of its group. Copies share the enable and test enable.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set dbu [$block getDefUnits]
+set gate_group_size 128
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach inst $gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set count [llength $sinks]
+  if {$count == 0} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups [expr {($count + $gate_group_size - 1) / $gate_group_size}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    if {$group == 0} {
+      set gate $inst
+      $gate swapMaster $gate_master
+    } else {
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_copy$group"]
+      set net [odb::dbNet_create $block "[$gated getName]_copy$group"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 0]
+      incr y [lindex $member 1]
+    }
+    $gate setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $gate setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+report_line "split [llength $gates] clock gates into [expr {[llength $gates] + $copies}], at most $gate_group_size registers each, as [$gate_master getName]"
+
 # Place a root buffer at each clock pin
 # clk enters at the southwest corner and ring_clk on the north edge. A strong
 # buffer right at the pin drives the long wire into the tree, not the port.
@@ -84,6 +152,58 @@ foreach port {clk ring_clk} {
   report_line [format "%s root buffer at (%.2f, %.2f) um" $port \
     [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
 }
+
+# Run a trunk from the clk root to the centre of its sinks
+# The tree builder starts its tree at the driver of the clock net. From the
+# corner it strung repeaters of its own at about 60 ps a stage. Strong
+# buffers every 60 um, up from the pin and then east along the datapath
+# strip, bring the clock to the tree's root at the sinks' centre.
+set trunk_step_um 60.0
+set root_net [$block findNet clk_root]
+set sinks {}
+set x_sum 0.0
+set y_sum 0.0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set box [[$iterm getInst] getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend sinks $iterm
+  }
+}
+set centre_x [expr {round($x_sum / [llength $sinks])}]
+set centre_y [expr {round($y_sum / [llength $sinks])}]
+lassign [[$block findInst clk_root_buffer] getLocation] root_x root_y
+set rise [expr {abs($centre_y - $root_y)}]
+set length [expr {$rise + abs($centre_x - $root_x)}]
+set stages [expr {max(1, round($length / ($trunk_step_um * $dbu)))}]
+set trunk_nets [list $root_net]
+set driver_net $root_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set along [expr {$length * $stage / $stages}]
+  if {$along <= $rise} {
+    set x $root_x
+    set y [expr {$root_y + ($centre_y > $root_y ? 1 : -1) * $along}]
+  } else {
+    set x [expr {$root_x + ($centre_x > $root_x ? 1 : -1) * ($along - $rise)}]
+    set y $centre_y
+  }
+  set buffer [odb::dbInst_create $block $root_master clk_trunk_buffer_$stage]
+  set net [odb::dbNet_create $block clk_trunk_$stage]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_nets $net
+  set driver_net $net
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $driver_net
+}
+report_line [format "clk trunk of %d buffers, %.1f um to the sinks' centre at (%.1f, %.1f) um" $stages \
+  [expr {double($length) / $dbu}] [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 global_connect
 
 # Build the trees
@@ -95,16 +215,30 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
 repair_clock_nets
 detailed_placement
 
+# Give the trunk the tree root's rule
+# The tree builder routes its root nets at minimum width and double spacing,
+# a legal choice on M6 and M7 where a double width is not.
+set trunk_rule [[lindex $trunk_nets end] getNonDefaultRule]
+if {$trunk_rule eq "NULL"} {
+  error "cts: the tree root net [[lindex $trunk_nets end] getName] has no non-default rule"
+}
+foreach net [lrange $trunk_nets 0 end-1] {
+  $net setNonDefaultRule $trunk_rule
+}
+report_line "clk trunk nets routed with rule [$trunk_rule getName]"
+
 # Time with the tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
 # Hang each SRAM on the register tree
-# Of the six ungated tree nets driven nearest the clock pin, it takes the one
-# whose driver output is nearest 40 ps ahead of the mean clock arrival at the
-# registers that feed its inputs, so its 50 ps input hold needs few buffers.
-set dbu [$block getDefUnits]
+# The SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so
+# each SRAM gets a buffer of its own beside the pin. The buffer input taps
+# the ungated tree net that brings the pin nearest 40 ps ahead of the mean
+# clock arrival at the registers that feed the SRAM inputs, so that their
+# 50 ps input hold needs few buffers. The five nets predicted best are tried
+# in turn and the measured best is kept.
 set ungated {}
 set queue [list [$block findNet clk_root]]
 while {[llength $queue] > 0} {
@@ -123,6 +257,10 @@ while {[llength $queue] > 0} {
 }
 report_line "[llength $ungated] ungated clk tree nets"
 
+set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set sram_buffer_delay 25.0
+set sram_reach_um 80.0
+set sram_lead_ps 40.0
 foreach inst $parked {
   set cell [get_cells [$inst getName]]
   set inputs [get_pins -of_objects $cell -filter "direction == input && !is_register_clock"]
@@ -141,9 +279,20 @@ foreach inst $parked {
   if {$count == 0} {
     error "cts: no register drives [$inst getName]"
   }
-  set target [expr {$sum / $count - 40.0}]
-  set pin_box [[$inst findITerm clk] getBBox]
+  set mean [expr {$sum / $count}]
+  set target [expr {$mean - $sram_lead_ps}]
 
+  # Place the buffer at the clock pin
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_[lsearch $parked $inst]]
+  set buffer_net [odb::dbNet_create $block sram_clock_[lsearch $parked $inst]]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  [$inst findITerm clk] connect $buffer_net
+  set pin_box [[$inst findITerm clk] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+
+  # Rank the tree nets by predicted arrival
   set candidates {}
   foreach net $ungated {
     foreach iterm [$net getITerms] {
@@ -157,18 +306,41 @@ foreach inst $parked {
       }
       lassign [$driver getLocation] x y
       set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
-      lappend candidates [list $distance $net [expr {abs([clock_arrival $driver_pin] - $target)}]]
+      if {$distance <= $sram_reach_um} {
+        set predicted [expr {[clock_arrival $driver_pin] + $sram_buffer_delay}]
+        lappend candidates [list [expr {abs($predicted - $target)}] $net $distance]
+      }
     }
   }
   if {[llength $candidates] == 0} {
-    error "cts: no ungated tree net for [$inst getName]"
+    error "cts: no ungated tree net within $sram_reach_um um of [$inst getName]"
   }
-  set nearest [lrange [lsort -real -index 0 $candidates] 0 5]
-  lassign [lindex [lsort -real -index 2 $nearest] 0] distance best best_error
-  [$inst findITerm clk] connect $best
-  report_line [format "%s clock on %s, driver %.1f um away and %.1f ps from the target" \
-    [$inst getName] [$best getName] $distance $best_error]
+
+  # Try the best five
+  set best ""
+  set best_error 1e9
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
+    lassign $candidate predicted_error net distance
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {[clock_arrival [get_pins "[$inst getName]/clk"]] - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best $net
+      set best_error $error
+      set best_distance $distance
+    }
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $best
+  report_line [format "%s clock through its own buffer from %s, %.1f um away, %+.1f ps from the target" \
+    [$inst getName] [$best getName] $best_distance $best_error]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Report the tree
@@ -185,7 +357,9 @@ report_timing_summary "clock tree"
 
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin_ps
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -199,7 +373,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $start_names $name]} {
-    if {[regexp {^(clkbuf|delaybuf|clkload|.*_root_buffer)} $name]} {
+    if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|clk_trunk_buffer|.*_root_buffer|.*_copy[0-9]+$)} $name]} {
       dict incr added clock
     } elseif {[string match hold* $name]} {
       dict incr added hold

@@ -116,8 +116,7 @@ report_line "repair added $added cells and changed $changed, rerouting [dict siz
 
 # Reroute the touched nets
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco/drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
 report_line "detailed route: [drt::detailed_route_num_drvs] DRC markers"
 
 # Fill and write before extraction

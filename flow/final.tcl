@@ -42,5 +42,14 @@ close $report
 # Write the database, DEF and netlist
 write_checkpoint final
 write_def $build_dir/final/$design_name.def
-write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $build_dir/final/$design_name.v
+
+# Drop fill and tap cells from the netlist
+# They have no Liberty view, so write_verilog -remove_cells cannot name them.
+# They are deleted from the session only, after the database is written.
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $build_dir/final/$design_name.v
 puts "final: wrote $build_dir/final/$design_name.def and $design_name.v"

@@ -1,0 +1,44 @@
+# Global routing
+
+source flow/open.tcl
+open_checkpoint cts
+set ::clock_tree_built 1
+read_constraints
+open_report global_route
+
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells [lsearch -all -inline -not $dont_use_cells SDF*]]
+set start_count [llength [$block getInsts]]
+
+# Set routing layers
+# M1 serves only pin access, and M8 and M9 belong to the power mesh.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Route globally
+# Overflow stops the stage here, before hours of detailed routing.
+set congestion_report $build_dir/global_route/congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+  report_line "global route: FAIL $message"
+  report_line "congestion in $congestion_report"
+  close $report
+  exit 1
+}
+report_line "global route: no overflow"
+estimate_parasitics -global_routing
+report_timing_summary "global route"
+
+# Repair on global-route parasitics
+# Only new and resized cells move, so the guides of the rest stay valid.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_timing_summary "after repair"
+report_line "repair added [expr {[llength [$block getInsts]] - $start_count}] cells"
+
+close $report
+write_checkpoint global_route
