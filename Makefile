@@ -27,7 +27,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl $(KIT_FILES)
 # Show the stage's own progress lines and errors, and keep the tool's log
 PROGRESS := { grep --line-buffered -E '^[a-z_]+: |ERROR|^Error' || true; }
 
-.PHONY: all synth floorplan scan pdn global-place stitch place cts route eco final ci-place check-floorplan \
+.PHONY: all synth floorplan scan pdn global-place stitch place cts global-route route eco final views picture ci ci-place check-floorplan \
   stage-balance clock-report signoff clean FORCE
 
 all: place
@@ -40,6 +40,7 @@ global-place: $(BUILD_DIR)/global_place/shp.odb
 stitch: $(BUILD_DIR)/stitch/shp.odb
 place: $(BUILD_DIR)/place/shp.odb
 cts: $(BUILD_DIR)/cts/shp.odb
+global-route: $(BUILD_DIR)/global_route/shp.odb
 route: $(BUILD_DIR)/route/shp.odb
 eco: $(BUILD_DIR)/eco/shp.odb
 final: $(BUILD_DIR)/final/shp.odb $(BUILD_DIR)/final/shp.gds
@@ -82,7 +83,11 @@ $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/shp.odb flow/cts.tcl flow/clo
   constraints/shp_func.sdc $(FLOW_COMMON) FORCE
 	$(write_stamp)
 
-$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/shp.odb flow/route.tcl constraints/shp_func.sdc \
+$(BUILD_DIR)/global_route/inputs.sha256: $(BUILD_DIR)/cts/shp.odb flow/global_route.tcl constraints/shp_func.sdc \
+  $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/global_route/shp.odb flow/route.tcl constraints/shp_func.sdc \
   $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
 	$(write_stamp)
 
@@ -127,6 +132,9 @@ $(BUILD_DIR)/stitch/shp.odb: $(BUILD_DIR)/stitch/inputs.sha256
 $(BUILD_DIR)/cts/shp.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(OPENROAD) -log $(@D)/cts.log flow/cts.tcl 2>&1 | $(PROGRESS)
 
+$(BUILD_DIR)/global_route/shp.odb: $(BUILD_DIR)/global_route/inputs.sha256
+	$(OPENROAD) -log $(@D)/global_route.log flow/global_route.tcl 2>&1 | $(PROGRESS)
+
 $(BUILD_DIR)/route/shp.odb: $(BUILD_DIR)/route/inputs.sha256
 	$(OPENROAD) -log $(@D)/route.log flow/route.tcl 2>&1 | $(PROGRESS)
 
@@ -148,11 +156,17 @@ $(BUILD_DIR)/final/shp.gds: $(BUILD_DIR)/final/shp.odb
 CHECK_DB ?= $(BUILD_DIR)/place/shp.odb
 
 # Fail on any SDC object that matched nothing, since OpenSTA only warns
+# The log is searched even when ci_check.tcl fails, so that one run lists both.
 ci-place: $(BUILD_DIR)/global_place/shp.odb
-	$(OPENROAD) -log $(BUILD_DIR)/global_place/ci.log flow/ci_check.tcl 2>&1 | $(PROGRESS)
-	@if grep -E 'WARNING STA-[0-9]+\] .* not found\.$$' $(BUILD_DIR)/global_place/ci.log; then \
-	  echo "ci_check: FAIL constraints that match nothing, listed above"; exit 1; fi
-	@echo "ci_check: every SDC object matched"
+	@status=0; \
+	$(OPENROAD) -log $(BUILD_DIR)/global_place/ci.log flow/ci_check.tcl 2>&1 | $(PROGRESS) || status=1; \
+	if grep -E 'WARNING STA-[0-9]+\] .* not found\.$$' $(BUILD_DIR)/global_place/ci.log; then \
+	  echo "ci_check: FAIL constraints that match nothing, listed above"; \
+	  status=1; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "ci_check: every SDC object matched"; \
+	fi; \
+	exit $$status
 
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(dir $(CHECK_DB))check_floorplan.log scripts/check_floorplan.tcl 2>&1 | $(PROGRESS)
@@ -167,15 +181,41 @@ clock-report: $(BUILD_DIR)/final/shp.odb
 	CLOCK_DB=$(BUILD_DIR)/final/shp.odb INSERTION_LIMIT_PS=$(INSERTION_LIMIT) SKEW_LIMIT_PS=$(SKEW_LIMIT) \
 	  $(OPENROAD) -log $(BUILD_DIR)/final/clock_report.log scripts/clock_report.tcl 2>&1 | $(PROGRESS)
 
+# Continuous integration
+# Every step runs even after a failure, and the target fails at the end if
+# any of them did. The steps on the placed database are skipped, and count as
+# failed, when global placement fails, because each would rerun the flow.
+CI_STEPS := ci-function ci-generated global-place ci-place ci-early ci-floorplan ci-scan xprop
+CI_PLACED_STEPS := ci-place ci-early ci-floorplan ci-scan
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  if [[ " $(CI_PLACED_STEPS) " == *" $$step "* && " $$failed " == *" global-place "* ]]; then \
+	    echo "ci: $$step not run, global placement failed"; \
+	    failed="$$failed $$step"; \
+	    continue; \
+	  fi; \
+	  echo "ci: make $$step"; \
+	  start=$$SECONDS; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "ci: $$step took $$((SECONDS - start)) s"; \
+	done; \
+	echo "ci: all steps took $$SECONDS s"; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
+
 # Full sign-off from a clean build
 # Every step runs even after a failure, and the target fails at the end if
 # any of them did, so one run shows every open item.
-SIGNOFF_STEPS := signoff-run check-floorplan-final stage-balance-final clock-report scan-sim xprop
+SIGNOFF_STEPS := signoff-run check-floorplan-final stage-balance-final clock-report vt-share check-layers \
+  scan-sim xprop
 
 signoff:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn $(BUILD_DIR)/global_place \
-	  $(BUILD_DIR)/stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final
-	$(MAKE) final
+	  $(BUILD_DIR)/stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final \
+	  $(BUILD_DIR)/views
+	$(MAKE) final views
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -189,9 +229,40 @@ signoff-run: $(BUILD_DIR)/final/shp.odb $(BUILD_DIR)/final/shp.gds
 check-floorplan-final stage-balance-final: %-final: $(BUILD_DIR)/final/shp.odb
 	$(MAKE) --no-print-directory $* CHECK_DB=$(BUILD_DIR)/final/shp.odb
 
+# Hand-off views
+# Each mode and corner gets an openroad session of its own, since with both
+# corners loaded the fast model takes the slow delays. The func session
+# writes the SPEF that the others read, so it runs first.
+VIEWS := $(addprefix $(BUILD_DIR)/views/shp,.lef .v .spef _func.sdc _shift.sdc _SS.lib _FF.lib)
+
+views: $(VIEWS) $(BUILD_DIR)/final/shp.gds
+
+$(VIEWS) &: $(BUILD_DIR)/final/shp.odb flow/views.tcl constraints/shp_func.sdc constraints/shp_shift.sdc \
+  $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON)
+	@mkdir -p $(BUILD_DIR)/views
+	for session in func shift SS FF; do \
+	  VIEWS_SESSION=$$session $(OPENROAD) -threads 4 -log $(BUILD_DIR)/views/$$session.log flow/views.tcl 2>&1 \
+	    | $(PROGRESS) || exit 1; \
+	done
+
+# Layout pictures
+# PICTURE_DB names the database, and PICTURE_WIRES=1 draws the signal wiring.
+PICTURE_DB ?= $(BUILD_DIR)/final/shp.odb
+PICTURE_PNG ?= $(BUILD_DIR)/pictures/$(notdir $(patsubst %/,%,$(dir $(PICTURE_DB)))).png
+
+picture: $(PICTURE_DB)
+	@mkdir -p $(dir $(PICTURE_PNG))
+	PICTURE_DB=$(PICTURE_DB) PICTURE_DIR=$(BUILD_DIR)/pictures/data \
+	  $(OPENROAD) -threads 2 -log $(BUILD_DIR)/pictures/picture.log scripts/layout_picture.tcl 2>&1 | $(PROGRESS)
+	PICTURE_DIR=$(BUILD_DIR)/pictures/data PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIRES=$(or $(PICTURE_WIRES),0) \
+	  PICTURE_LEFS="$(filter %.lef,$(KIT_FILES))" $(PYTHON_EXE) scripts/layout_picture.py 2>&1 | $(PROGRESS)
+
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn \
-	  $(BUILD_DIR)/global_place $(BUILD_DIR)/stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/route \
-	  $(BUILD_DIR)/eco $(BUILD_DIR)/final
+	  $(BUILD_DIR)/global_place $(BUILD_DIR)/stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/route \
+	  $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/views $(BUILD_DIR)/pictures
 
 FORCE:
+
+# Project checks: scan shift, four-state reset, SLVT share and routing layers
+-include scripts/checks.mk

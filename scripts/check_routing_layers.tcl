@@ -20,20 +20,13 @@ proc check {condition text} {
   }
 }
 
-# Name the highest metal of a shape or via
-proc top_metal {shape} {
-  if {[$shape isVia]} {
-    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-    return [$via getTopLayer]
-  }
-  return [$shape getTechLayer]
-}
-
 # Check signal wiring
 # Vias and special wires count too, since a via stack can reach a metal
 # above the top routing layer without a wire segment on it.
 puts "check_routing_layers: signal nets"
-set shape [odb::new_dbShape]
+set decoder [odb::dbWireDecoder]
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 set signal_nets 0
 set unrouted {}
 set high_nets {}
@@ -51,11 +44,19 @@ foreach net [$block getNets] {
     }
     continue
   }
+
+  # Collect the layers of paths and the top layers of vias
   set layers {}
   if {$wire ne "NULL"} {
-    for {set index 0} {$index < [$wire count]} {incr index} {
-      $wire getShape $index $shape
-      lappend layers [top_metal $shape]
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code in $path_codes} {
+        lappend layers [$decoder getLayer]
+      } elseif {$code == $odb::dbWireDecoder_TECH_VIA} {
+        lappend layers [[$decoder getTechVia] getTopLayer]
+      } elseif {$code == $odb::dbWireDecoder_VIA} {
+        lappend layers [[$decoder getVia] getTopLayer]
+      }
     }
   }
   foreach swire [$net getSWires] {
@@ -69,7 +70,7 @@ foreach net [$block getNets] {
     }
   }
   foreach layer [lsort -unique $layers] {
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+    if {[$layer getRoutingLevel] > $top_level} {
       lappend high_nets [$net getName]
       lappend high_layers [$layer getName]
     }

@@ -1,6 +1,6 @@
 # Project checks
 
-# Included from the Makefile, whose BUILD_DIR, OPENROAD, PROGRESS and bash
+# Included from the Makefile, whose BUILD_DIR, PYTHON, OPENROAD, PROGRESS and bash
 # shell with pipefail these recipes use.
 
 CHECKS_DIR := $(BUILD_DIR)/checks
@@ -31,3 +31,41 @@ check-layers: $(ROUTED_DB)
 # Four-state reset simulation
 xprop:
 	tests/xprop/run.sh
+
+# Continuous integration steps
+# The ci target of the Makefile runs these in turn.
+.PHONY: ci-function ci-generated ci-early ci-floorplan ci-scan
+
+# Sign-off of the sources
+ci-function:
+	signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
+
+# Generated files against the committed copies
+GENERATED_DIR := $(BUILD_DIR)/generated
+
+ci-generated:
+	@rm -rf $(GENERATED_DIR)
+	@mkdir -p $(GENERATED_DIR)/cases
+	@echo "generated: writing the kernel tables"
+	$(PYTHON) model/shp_tables.py --sv $(GENERATED_DIR)/shp_tables_pkg.sv
+	@echo "generated: writing the testbench cases"
+	$(PYTHON) model/gen_cases.py --directory $(GENERATED_DIR)/cases
+	@diff -u rtl/shp_tables_pkg.sv $(GENERATED_DIR)/shp_tables_pkg.sv \
+	  || { echo "generated: FAIL rtl/shp_tables_pkg.sv differs from model/shp_tables.py --sv"; exit 1; }
+	@diff -r -q tests/cases $(GENERATED_DIR)/cases \
+	  || { echo "generated: FAIL tests/cases differs from model/gen_cases.py"; exit 1; }
+	@echo "generated: tables and $$(ls tests/cases | wc -l) case files match the committed copies"
+
+# Constraints and taps on the global-placed database
+ci-early: $(BUILD_DIR)/global_place/shp.odb
+	signoff run signoff/shp.toml --early $< --out $(BUILD_DIR)/signoff_early
+
+# Floorplan targets on the global-placed database
+ci-floorplan: $(BUILD_DIR)/global_place/shp.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$<
+
+# Scan chains on the stitched database
+# The floorplan check has no chain rules, so the chains are stitched one stage
+# beyond global placement and shifted here.
+ci-scan: $(BUILD_DIR)/stitch/shp.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$< SCAN_CHAINS=$(BUILD_DIR)/stitch/chains.txt

@@ -39,7 +39,7 @@ SCAN_DB="$DATABASE" SCAN_CHAINS="$CHAINS" SCAN_OUT="$OUT" \
 status=$?
 grep -E '^scan_netlist: |^\[ERROR|^Error' "$OUT/netlist.log"
 [ $status -eq 0 ] && [ -s "$OUT/shp.v" ] && [ -s "$OUT/scan_chains.svh" ] \
-  || fail "netlist or chain table not written, see $OUT/netlist.log"
+  || fail "netlist writer or chain check failed, see $OUT/netlist.log"
 
 # Map the cells onto the models
 # Scan flops go to the delayed models of cells.v. The kit has behavioural
