@@ -153,57 +153,6 @@ foreach port {clk ring_clk} {
     [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
 }
 
-# Run a trunk from the clk root to the centre of its sinks
-# The tree builder starts its tree at the driver of the clock net. From the
-# corner it strung repeaters of its own at about 60 ps a stage. Strong
-# buffers every 60 um, up from the pin and then east along the datapath
-# strip, bring the clock to the tree's root at the sinks' centre.
-set trunk_step_um 60.0
-set root_net [$block findNet clk_root]
-set sinks {}
-set x_sum 0.0
-set y_sum 0.0
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set box [[$iterm getInst] getBBox]
-    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
-    lappend sinks $iterm
-  }
-}
-set centre_x [expr {round($x_sum / [llength $sinks])}]
-set centre_y [expr {round($y_sum / [llength $sinks])}]
-lassign [[$block findInst clk_root_buffer] getLocation] root_x root_y
-set rise [expr {abs($centre_y - $root_y)}]
-set length [expr {$rise + abs($centre_x - $root_x)}]
-set stages [expr {max(1, round($length / ($trunk_step_um * $dbu)))}]
-set trunk_nets [list $root_net]
-set driver_net $root_net
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set along [expr {$length * $stage / $stages}]
-  if {$along <= $rise} {
-    set x $root_x
-    set y [expr {$root_y + ($centre_y > $root_y ? 1 : -1) * $along}]
-  } else {
-    set x [expr {$root_x + ($centre_x > $root_x ? 1 : -1) * ($along - $rise)}]
-    set y $centre_y
-  }
-  set buffer [odb::dbInst_create $block $root_master clk_trunk_buffer_$stage]
-  set net [odb::dbNet_create $block clk_trunk_$stage]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  lappend trunk_nets $net
-  set driver_net $net
-}
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $driver_net
-}
-report_line [format "clk trunk of %d buffers, %.1f um to the sinks' centre at (%.1f, %.1f) um" $stages \
-  [expr {double($length) / $dbu}] [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 global_connect
 
 # Build the trees
@@ -215,17 +164,6 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
 repair_clock_nets
 detailed_placement
 
-# Give the trunk the tree root's rule
-# The tree builder routes its root nets at minimum width and double spacing,
-# a legal choice on M6 and M7 where a double width is not.
-set trunk_rule [[lindex $trunk_nets end] getNonDefaultRule]
-if {$trunk_rule eq "NULL"} {
-  error "cts: the tree root net [[lindex $trunk_nets end] getName] has no non-default rule"
-}
-foreach net [lrange $trunk_nets 0 end-1] {
-  $net setNonDefaultRule $trunk_rule
-}
-report_line "clk trunk nets routed with rule [$trunk_rule getName]"
 
 # Time with the tree
 set ::clock_tree_built 1
@@ -373,7 +311,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $start_names $name]} {
-    if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|clk_trunk_buffer|.*_root_buffer|.*_copy[0-9]+$)} $name]} {
+    if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|.*_root_buffer|.*_copy[0-9]+$)} $name]} {
       dict incr added clock
     } elseif {[string match hold* $name]} {
       dict incr added hold

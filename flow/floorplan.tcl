@@ -112,10 +112,26 @@ foreach inst $macros {
   set side [expr {$index % 2}]
   set x [expr {$core_left + $slot * $slot_pitch + $side * ($macro_width + $macro_channel_um)}]
   set orient [expr {$side == 0 ? "R180" : "MX"}]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_bottom * $dbu)}]
+
+  # Snap to the track grid
+  # Both orientations mirror the macro in y, which puts its M4 pins half a
+  # track off the grid at a plain location, and the detailed router then
+  # cannot reach them (DRT-0255). place_macro moves the macro onto the grid.
+  # The snap can lift the macro over the core's top edge, so it then goes
+  # down by one track pitch.
+  place_macro -macro_name [$inst getName] -location [list $x $macro_bottom] -orientation $orient
+  if {[[$inst getBBox] yMax] > round($core_top * $dbu)} {
+    set pin_layer [[ord::get_db_tech] findLayer $horizontal_pin_layer]
+    set tracks [[$block findTrackGrid $pin_layer] getGridY]
+    set track_pitch [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+    lassign [$inst getLocation] snapped_x snapped_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $snapped_x [expr {$snapped_y - round($track_pitch * $dbu)}]
+  }
   $inst setPlacementStatus FIRM
-  report_line [format "macro %d at (%.3f, %.3f) %s: %s" $index $x $macro_bottom $orient $name]
+  lassign [$inst getLocation] placed_x placed_y
+  report_line [format "macro %d at (%.3f, %.3f) %s: %s" $index \
+    [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] $orient $name]
 }
 
 # Connect supplies by pin name

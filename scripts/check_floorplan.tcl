@@ -61,6 +61,12 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {[lsort -integer [dict keys $macros]] eq {0 1 2 3 4 5 6 7}}] "macros 0 to 7 found by name"
+set pin_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $horizontal_pin_layer]] getGridY]
+set pin_track_pitch [microns [expr {[lindex $pin_grid 1] - [lindex $pin_grid 0]}]]
+set pin_tracks [dict create]
+foreach y $pin_grid {
+  dict set pin_tracks $y 1
+}
 set previous_right $core_left
 foreach index [lsort -integer [dict keys $macros]] {
   set inst [dict get $macros $index]
@@ -71,7 +77,22 @@ foreach index [lsort -integer [dict keys $macros]] {
   set gap [expr {$left - $previous_right}]
   set expected_gap [expr {$index % 2 == 0 ? 0.0 : $macro_channel_um}]
   check [expr {[$inst getOrient] eq $expected}] "macro $index is [$inst getOrient] (expected $expected)"
-  check [expr {abs([microns [$box yMax]] - $core_top) < 0.001}] "macro $index is flush with the north core edge"
+  set top_gap [expr {$core_top - [microns [$box yMax]]}]
+  check [expr {$top_gap >= -0.001 && $top_gap < $pin_track_pitch}] \
+    [format "macro %d is flush with the north core edge within a track (%.3f um below it)" $index $top_gap]
+
+  # Signal pins must sit on the M4 tracks, or the router cannot reach them
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {![dict exists $pin_tracks [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]} {
+      incr off_track
+    }
+  }
+  check [expr {$off_track == 0}] "macro $index has every signal pin on a $horizontal_pin_layer track ($off_track off)"
   check [expr {abs($gap - $expected_gap) < 0.001}] [format "macro %d starts %.3f um after its west neighbour (expected %.3f)" $index $gap $expected_gap]
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] "macro $index is fixed"
   set previous_right $right
