@@ -308,10 +308,28 @@ The first placed timing moves the cuts. The latency cap of 21 cycles leaves room
 Floorplan and clocking
 ----------------------
 
-The main sizes follow from the cell area after scan replacement and the SRAM area (8 x 16.72 x 84 um = 11,236 um2). At 54% starting utilization the core area is (cells + SRAMs) / 0.54, and the core is 1.8 times as wide as it is tall. The measured figures and the derived outline are recorded here at RTL freeze.
+The main sizes follow from the cell area after scan replacement and the SRAM area. At 54% starting utilization the core area is (cells + SRAMs) / 0.54, and the core is 1.8 times as wide as it is tall. The figures below are from the floorplan stage of the frozen RTL.
+
+=========================================  ==========================
+Item                                       Value
+=========================================  ==========================
+Standard cells after synthesis             44,092 cells, 5,846.2 um2
+Scan replacement of 5,789 flip-flops       +422.0 um2
+Standard cells after scan replacement      6,268.2 um2
+SRAMs (8 x 16.72 x 84 um)                  11,235.8 um2
+Core area at 54%                           17,504.0 / 0.54 = 32,415 um2
+Core, rounded to whole rows and sites      242.352 x 133.920 um (32,455.8 um2)
+Aspect ratio and starting utilization      1.81, 53.9%
+Core margin on each side                   2.16 um
+Die                                        246.672 x 138.240 um (34,100.0 um2)
+=========================================  ==========================
+
+The core height is the row height (0.27 um) times 496 rows, and the width is a whole number of 0.054 um sites, so the utilization comes out slightly under 54%.
 
 The SRAMs stand in one row flush with the north core edge, from the west edge eastwards, as four line slots. In each slot the west macro is placed R180 and the east one MX, so their pins face a shared channel of about 16 um with the clock and control pins at its south end. The row is 4 x (2 x 16.72 + 16) = 197.8 um wide and 84 um tall. The datapath runs west to east under it: the input and line buffer control at the west end, the window under slots 1 and 2, the gradient bank under slots 3 and 4, then direction, filters, gain and clamp, with the output registers at the east edge, south half. The ring node sits in the northeast corner under the ring pins.
 
 The stream inputs are on the west edge below y = 50 um, under the SRAM row, because the west macro's obstruction covers the edge above it. ``clk`` is the southmost west pin with ``rst_n`` next to it. The outputs are on the east edge, south half, and the ring and scan ports on the north edge, east of the SRAM row.
 
-The ``clk`` root is a buffer at the pin in the southwest corner. A trunk on M6 and M7 runs east along the datapath strip with taps for the channels and the east region. Insertion delay is at most 350 ps over every sink and skew at most 80 ps over each clock's flip-flops, at the slow corner. The SRAM clock pins are tapped about 40 ps ahead of the registers that drive them, to ease their 50 ps input hold. Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6 and over the SRAMs, and a mesh on M8 and M9 with the supply pins on M9, sized for 3% static drop at the slow corner with 2 mW for each SRAM.
+The ``clk`` root is a BUFx16f buffer at the pin in the southwest corner, and the tree builder's upper levels form the trunk from there to the datapath strip and the channels. Those root nets are routed at minimum width with double spacing, because a double width (0.064 um) is not in the width table of M6 and M7. A trunk of two hand-placed buffers to the centre of the sinks was tried and added 20 ps of insertion, so it was dropped. Each stage clock gate that clocks more than 128 flip-flops is split by x into copies of at most 128, each placed at the centre of its flip-flops, so that no gated branch runs back across the strip. Every SRAM clock pin (25 fF) has its own buffer beside it, fed from the ungated tree net that clocks the SRAM about 40 ps ahead of the mean arrival at the registers that drive its inputs, to ease their 50 ps input hold. ``ring_clk`` has its root buffer at its north pin and a tree of its own.
+
+Insertion delay is at most 350 ps over every sink, and skew at most 80 ps over each clock's flip-flops. Both are read at the slow corner with the 5% late derate on every arrival, so they are the figures that timing uses. Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6 and over the SRAMs, and a mesh on M8 and M9 with the supply pins on M9, sized for 3% static drop at the slow corner with 2 mW for each SRAM.

@@ -1,6 +1,9 @@
 include = "signoff/shp.limits.toml"
 design = "designs/shp.json"
 
+# A flat block of 55,000 cells: equivalence and drc need longer than the default time-outs
+patience = 4
+
 [files]
 synth = "build/synth/shp.v"
 odb = "build/final/shp.odb"

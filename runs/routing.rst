@@ -1,0 +1,36 @@
+Routing
+=======
+
+Deprecated layer options
+------------------------
+
+The first detailed route, on the clock-tree database of the first tree (``clock_tree.rst``), stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+   Error: route.tcl, 47 DRT-0509
+
+Its global route had passed with no overflow, at a slow-corner WNS of -53.9 ps before repair and -1.9 ps after it (1,009 cells added). The layers were already set by ``set_routing_layers``, so the options were removed from ``detailed_route`` in the route and ECO stages. Global routing and its repair became a stage of their own with a checkpoint, so that a detailed-route failure no longer repeats them.
+
+SRAM pins off the track grid
+----------------------------
+
+The next detailed route stopped in its first iteration:
+
+.. code-block:: text
+
+   [WARNING DRT-0418] Term u_front.u_line_buffer.gen_macro\[0\].u_sram.u_ram/rd_out[0] has no pins on routing grid
+   Failed to find a path between pin u_front.u_line_buffer.gen_macro\[0\].u_sram.u_ram/wd_in[78] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net net10500 in worker of routeBox ( 15960 71820 ) ( 19950 75810 ).
+
+Every SRAM signal pin lay between two M4 tracks. The pins are 0.024 um tall at y = 0.048 + k x 0.048 in the macro's frame, which is on the grid in R0. Both orientations of the floorplan (R180 and MX) mirror the macro in y, and with its 84 um height and the row's bottom at 52.080 um the mirrored pin centres fell half a pitch off the tracks, at 136.020 um and below. Global routing does not look at pin access, so it passed.
+
+The floorplan now places each SRAM with ``place_macro``, which snaps it to the track grid, and lowers it by one pitch where the snap lifted it over the core edge. The row's bottom is 52.056 um, and its top 0.024 um under the core edge. The floorplan check gained a test of every SRAM signal pin against the M4 tracks, which fails on the earlier placement:
+
+.. code-block:: text
+
+   check_floorplan: FAIL  macro 0 has every signal pin on a M4 track (267 off)
+   check_floorplan: FAIL  macro 1 has every signal pin on a M4 track (267 off)
+
+and passes on the new one. The whole flow was run again from the floorplan.
