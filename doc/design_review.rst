@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone by engineers who had no part in it. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, and S1 to S4 from a second review of the plan.
+The plan was reviewed against the requirements alone. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, and S1 to S4 from a second review of the plan.
 
 .. list-table::
    :header-rows: 1

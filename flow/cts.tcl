@@ -162,6 +162,111 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -balance_levels
 repair_clock_nets
+
+# Split the wide leaf nets
+# Sink clustering gathers a few stray registers from up to 100 um apart
+# under one leaf buffer, whose wire then took 80 ps and set the insertion
+# delay. The registers farthest from the rest move, in groups within half
+# the span limit, to copies of the leaf buffer on the same input net, each
+# placed at its group's centre.
+set leaf_span_um 30.0
+proc sink_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc place_at_centre {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+set leaf_limit [expr {round($leaf_span_um * $dbu)}]
+set split_nets 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || [sink_span $sinks] <= $leaf_limit} {
+    continue
+  }
+  incr split_nets
+  set input_net [[$driver findITerm A] getNet]
+  set part 0
+  while {[llength $sinks] > 1 && [sink_span $sinks] > $leaf_limit} {
+
+    # Take the sink farthest from the others' centre and its neighbours
+    set centre_x 0
+    set centre_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr centre_x $x
+      incr centre_y $y
+    }
+    set centre_x [expr {$centre_x / [llength $sinks]}]
+    set centre_y [expr {$centre_y / [llength $sinks]}]
+    set far ""
+    set far_distance -1
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance > $far_distance} {
+        set far $iterm
+        set far_distance $distance
+      }
+    }
+    lassign [[$far getInst] getLocation] far_x far_y
+    set group {}
+    set rest {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $far_x) + abs($y - $far_y) <= $leaf_limit / 2} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+
+    # Drive the group from a copy of the leaf buffer
+    incr part
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_part$part"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_part$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $group
+    incr leaf_copies
+    set sinks $rest
+  }
+  if {[llength $sinks] > 0} {
+    place_at_centre $driver $sinks
+  }
+}
+report_line "split $split_nets leaf nets wider than $leaf_span_um um with $leaf_copies more leaf buffers"
 detailed_placement
 
 
@@ -170,13 +275,8 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# Hang each SRAM on the register tree
-# The SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so
-# each SRAM gets a buffer of its own beside the pin. The buffer input taps
-# the ungated tree net that brings the pin nearest 40 ps ahead of the mean
-# clock arrival at the registers that feed the SRAM inputs, so that their
-# 50 ps input hold needs few buffers. The five nets predicted best are tried
-# in turn and the measured best is kept.
+# Collect the ungated tree nets
+# The SRAMs and the late leaves below are hung on these.
 set ungated {}
 set queue [list [$block findNet clk_root]]
 while {[llength $queue] > 0} {
@@ -195,9 +295,81 @@ while {[llength $queue] > 0} {
 }
 report_line "[llength $ungated] ungated clk tree nets"
 
-set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set sram_buffer_delay 25.0
-set sram_reach_um 80.0
+# Tap a load onto the tree through a buffer of its own
+# The buffer stands beside the tapped net's sink nearest the load and
+# drives the long wire itself. Placed at the load, its wire loaded the
+# tapped net and slowed every register below it (104 ps of skew). The four
+# nets whose driver arrival plus the buffer's delay is nearest the target
+# are tried in turn, and the measured best is kept.
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set tap_delay_ps 35.0
+set tap_reach_um 60.0
+proc tap_tree {name load measure_pin target skip_net {offset 0.0}} {
+  global block tap_master tap_delay_ps tap_reach_um ungated dbu
+  set buffer [odb::dbInst_create $block $tap_master $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $load connect $buffer_net
+  set load_box [$load getBBox]
+
+  set candidates {}
+  foreach net $ungated {
+    if {$net eq $skip_net} {
+      continue
+    }
+    set driver_pin ""
+    set tap ""
+    set distance 1e9
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver_pin [get_pins -quiet "[[$iterm getInst] getName]/Y"]
+        continue
+      }
+      set sink_distance [expr {(abs($x - [$load_box xMin]) + abs($y - [$load_box yMin])) / double($dbu)}]
+      if {$sink_distance < $distance} {
+        set distance $sink_distance
+        set tap [list $x $y]
+      }
+    }
+    if {[llength $driver_pin] == 1 && $tap ne "" && $distance <= $tap_reach_um} {
+      set predicted [expr {[clock_arrival $driver_pin] + $tap_delay_ps + $offset}]
+      lappend candidates [list [expr {abs($predicted - $target)}] $net $distance $tap]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "cts: no ungated tree net within $tap_reach_um um of $name"
+  }
+
+  set best ""
+  set best_error 1e9
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+    lassign $candidate predicted_error net distance tap
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    $buffer setLocation {*}$tap
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set error [expr {[clock_arrival [get_pins $measure_pin]] - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best $net
+      set best_error $error
+      set best_distance $distance
+      set best_tap $tap
+    }
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $best
+  $buffer setLocation {*}$best_tap
+  return [format "on %s, %.1f um away, %+.1f ps from the target" [$best getName] $best_distance $best_error]
+}
+
+# Tap each SRAM about 40 ps early
 set sram_lead_ps 40.0
 foreach inst $parked {
   set cell [get_cells [$inst getName]]
@@ -217,67 +389,122 @@ foreach inst $parked {
   if {$count == 0} {
     error "cts: no register drives [$inst getName]"
   }
-  set mean [expr {$sum / $count}]
-  set target [expr {$mean - $sram_lead_ps}]
-
-  # Place the buffer at the clock pin
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_[lsearch $parked $inst]]
-  set buffer_net [odb::dbNet_create $block sram_clock_[lsearch $parked $inst]]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm Y] connect $buffer_net
-  [$inst findITerm clk] connect $buffer_net
-  set pin_box [[$inst findITerm clk] getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-
-  # Rank the tree nets by predicted arrival
-  set candidates {}
-  foreach net $ungated {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      set driver_pin [get_pins -quiet "[$driver getName]/Y"]
-      if {[llength $driver_pin] != 1} {
-        continue
-      }
-      lassign [$driver getLocation] x y
-      set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
-      if {$distance <= $sram_reach_um} {
-        set predicted [expr {[clock_arrival $driver_pin] + $sram_buffer_delay}]
-        lappend candidates [list [expr {abs($predicted - $target)}] $net $distance]
-      }
-    }
-  }
-  if {[llength $candidates] == 0} {
-    error "cts: no ungated tree net within $sram_reach_um um of [$inst getName]"
-  }
-
-  # Try the best five
-  set best ""
-  set best_error 1e9
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
-    lassign $candidate predicted_error net distance
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set error [expr {[clock_arrival [get_pins "[$inst getName]/clk"]] - $target}]
-    if {abs($error) < abs($best_error)} {
-      set best $net
-      set best_error $error
-      set best_distance $distance
-    }
-  }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $best
-  report_line [format "%s clock through its own buffer from %s, %.1f um away, %+.1f ps from the target" \
-    [$inst getName] [$best getName] $best_distance $best_error]
+  set target [expr {$sum / $count - $sram_lead_ps}]
+  set index [lsearch $parked $inst]
+  set result [tap_tree sram_clock_buffer_$index [$inst findITerm clk] "[$inst getName]/clk" $target ""]
+  report_line "[$inst getName] clock through its own buffer $result"
 }
+
+# Tap the late leaves earlier
+# A few ungated registers far from the rest of their tree, such as the
+# row counter beside the output stage, ended 60 to 100 ps after the mean.
+# Each leaf buffer whose latest register is more than 20 ps after the mean
+# gets a buffer of its own ahead of it on an earlier tree net, aimed at the
+# mean plus 5 ps.
+set late_margin_ps 20.0
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -cells -clock clk] -filter "is_register_clock"] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [clock_arrival $pin]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set late_leaves 0
+foreach net $ungated {
+  set driver ""
+  set latest ""
+  set latest_arrival -1e9
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set sink [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $sink] != 1 || ![get_property $sink is_register_clock]} {
+      set leaf 0
+      break
+    }
+    set arrival [clock_arrival $sink]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest [get_full_name $sink]
+    }
+  }
+  if {!$leaf || $driver eq "" || $latest_arrival <= $mean_arrival + $late_margin_ps} {
+    continue
+  }
+  set input [$driver findITerm A]
+  set parent [$input getNet]
+  set offset [expr {$latest_arrival - [clock_arrival [get_pins "[$driver getName]/A"]]}]
+  $input disconnect
+  set result [tap_tree late_leaf_buffer_$late_leaves $input $latest [expr {$mean_arrival + 5.0}] $net $offset]
+  report_line [format "leaf %s (latest %.1f ps, mean %.1f ps) moved off %s through its own buffer %s" \
+    [$net getName] $latest_arrival $mean_arrival [$parent getName] $result]
+  incr late_leaves
+}
+report_line "$late_leaves late leaves tapped earlier"
+
+# Tap the late clock gates earlier
+# The tree builder pads the short gated branches with delay buffers ahead
+# of their gates, and overshot some by 40 ps and more. Each gate whose
+# latest register is more than 20 ps after the mean is moved the same way.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[gated_registers $output]
+      }
+    } else {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1 && [get_property $pin is_register_clock]} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+set late_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [get_pins "[$inst getName]/CLK"]
+  if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] clk] < 0} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set parent [[$inst findITerm CLK] getNet]
+  if {$gated eq "NULL" || $parent eq "NULL"} {
+    continue
+  }
+  set latest ""
+  set latest_arrival -1e9
+  foreach pin [gated_registers $gated] {
+    set arrival [clock_arrival $pin]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest [get_full_name $pin]
+    }
+  }
+  if {$latest eq "" || $latest_arrival <= $mean_arrival + $late_margin_ps} {
+    continue
+  }
+  set input [$inst findITerm CLK]
+  set offset [expr {$latest_arrival - [clock_arrival $clock_pin]}]
+  $input disconnect
+  set result [tap_tree late_gate_buffer_$late_gates $input $latest [expr {$mean_arrival + 5.0}] $parent $offset]
+  report_line [format "gate %s (latest %.1f ps, mean %.1f ps) moved off %s through its own buffer %s" \
+    [$inst getName] $latest_arrival $mean_arrival [$parent getName] $result]
+  incr late_gates
+}
+report_line "$late_gates late clock gates tapped earlier"
 detailed_placement
 estimate_parasitics -placement
 
@@ -311,7 +538,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $start_names $name]} {
-    if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|.*_root_buffer|.*_copy[0-9]+$)} $name]} {
+    if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|late_leaf_buffer|late_gate_buffer|.*_root_buffer|.*_copy[0-9]+$|.*_part[0-9]+$)} $name]} {
       dict incr added clock
     } elseif {[string match hold* $name]} {
       dict incr added hold
