@@ -95,6 +95,7 @@ $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/global_route/shp.odb flow/route.t
 ECO_SPEF := $(wildcard $(BUILD_DIR)/signoff/shp/parasitics/*.spef)
 
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/shp.odb flow/eco.tcl constraints/shp_func.sdc \
+  constraints/shp_func_scan.sdc \
   $(PLATFORM_DIR)/rcx_patterns.rules $(ECO_SPEF) $(FLOW_COMMON) FORCE
 	$(write_stamp)
 

@@ -56,8 +56,10 @@ ci-generated:
 	  || { echo "generated: FAIL tests/cases differs from model/gen_cases.py"; exit 1; }
 	@echo "generated: tables and $$(ls tests/cases | wc -l) case files match the committed copies"
 
-# Constraints and taps on the global-placed database
-ci-early: $(BUILD_DIR)/global_place/shp.odb
+# Constraints and taps on the stitched database
+# The scan ports are connected only from stitching on, and the functional
+# mode then needs their budgets too.
+ci-early: $(BUILD_DIR)/stitch/shp.odb
 	signoff run signoff/shp.toml --early $< --out $(BUILD_DIR)/signoff_early
 
 # Floorplan targets on the global-placed database

@@ -12,7 +12,7 @@ gds = "build/final/shp.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/shp_func.sdc"]
+sdc = ["constraints/shp_func.sdc", "constraints/shp_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -38,6 +38,23 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# Scan ports in functional mode, with the stream's budgets
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
 
 # Scan
 [[inserted]]

@@ -1,0 +1,60 @@
+Clock tree
+==========
+
+The clock targets are 350 ps of insertion over every sink and 80 ps of skew over each clock's flip-flops, read at the slow corner with the 5% late derate. The SRAM clock pins should arrive about 40 ps before the registers that drive their inputs (R8 of the design review). Each attempt below ran ``flow/cts.tcl`` on the same placed database, and its figures are the stage's own report after the tree, before timing repair, with clock wires estimated on M5.
+
+First tree
+----------
+
+In an earlier session the stock tree (root buffer at the pin, SLVT buffers, the SRAMs hung on the nearest leaf nets) gave 504.5 ps of insertion and 125 ps of skew, and hold repair then added 7,959 buffers. Moving each clock gate to the centre of its registers and giving it a x4 drive (the first run of this session) brought that to:
+
+.. code-block:: text
+
+   cts: clk: insertion 360.4 ps at u_front.u_line_buffer.gen_macro[0].u_sram.u_ram/clk, flop skew 56.2 ps (302.0 to 358.2 ps over 5345 flops)
+   cts: clk: SRAM u_front.u_line_buffer.gen_macro[0].u_sram.u_ram clocked 28.2 ps from its 144 launching registers
+   cts: cells added: clock 1577, hold 6011, repair 15
+
+The worst clock path showed the cause. Each stage gate clocks up to 805 registers spread along the whole datapath strip, so the tree below a gate ran from the strip's centre back out to both ends, about 140 ps below the gate. The tree builder then delayed every ungated branch to match, with a chain of six delay buffers (about 140 ps) on the register tree. The SRAM clock pins, at 25 fF each, slowed the leaf nets they were hung on, and were still clocked after their launching registers.
+
+Of the 6,011 hold buffers, 3,628 drove a scan input. The shift paths from one scan flop to the next have no logic, and the platform's list of excluded cells also barred the HB delay cells, so each such path took two or three BUFx2 cells.
+
+Attempts
+--------
+
+=====================================================  =========  ==========  ================  ==========
+Change                                                 insertion  flop skew   SRAM offsets      hold cells
+=====================================================  =========  ==========  ================  ==========
+gates moved to their registers (first tree above)      360.4 ps   56.2 ps     -7.5 to +28.2 ps  6,011
+gates split into groups of at most 128 registers       343.9 ps   63.8 ps     -32.0 to +39.7    not run
+split, two-buffer trunk, SRAM buffers, HB cells        353.7 ps   43.9 ps     -52.4 to -33.0    3,818
+as above, sink clusters of 30 um, BUFx12f at sinks     373.2 ps   50.9 ps     -35.6 to +56.4    not run
+as above but groups of at most 64 registers            362.2 ps   54.9 ps     -45.4 to -21.9    not run
+split and SRAM buffers, no trunk                       333.9 ps   58.8 ps     -45.0 to -27.2    not run
+=====================================================  =========  ==========  ================  ==========
+
+Splitting the large gates put each copy at the centre of at most 128 registers and took 20 ps off the gated branches. Freeing the HB delay cells for hold repair cut the hold cells from 6,011 to 3,818. A hand-placed trunk of two BUFx16f buffers up the west edge and east to the sinks' centre added about 20 ps, because the tree builder's own upper levels already run from the root buffer at that speed, and the trunk's end became the root of an H-tree that spans the whole die again. Smaller sink clusters and smaller gate groups gave deeper or slower trees. The split without the trunk was kept.
+
+Placement on the track grid
+---------------------------
+
+Once the SRAMs moved 0.024 um onto the track grid (``routing.rst``), the whole flow ran again, and the same script gave a much worse tree on the new placement:
+
+.. code-block:: text
+
+   cts: clk: insertion 394.0 ps at u_front.u_stream_control.row[9]$_SDFFE_PP0P_/CLK, flop skew 104.0 ps (290.0 to 394.0 ps over 5345 flops)
+
+Two causes showed in the worst paths. The row counter's registers had landed beside the output stage, 150 um from the rest of the ungated registers, and hung on a leaf buffer whose 80 um of wire took 79 ps after a repeater of 36 ps. Elsewhere the tree builder had padded the short gated branches with up to five delay buffers ahead of their gates, and overshot some of them by 40 ps or more. The SRAM buffers, placed at the SRAMs, also loaded the nets they tapped with their long wires.
+
+=====================================================  =========  ==========
+Change on the new placement                            insertion  flop skew
+=====================================================  =========  ==========
+split and SRAM buffers (as kept above)                 394.0 ps   104.0 ps
+SRAM buffers placed at their tap, not at the SRAM      387.1 ps   97.1 ps
+leaf nets wider than 30 um split                       390.4 ps   100.3 ps
+as above, buffers every 40 um along the tree           387.7 ps   97.1 ps
+as above, buffers every 70 um along the tree           383.6 ps   86.1 ps
+late leaves tapped earlier                             385.5 ps   95.5 ps
+late leaves and 17 late gates tapped earlier           383.1 ps   93.1 ps
+=====================================================  =========  ==========
+
+A delay-buffer derate of 0.5 or 0.75 on the late-leaf run gave exactly the same tree as the default. Tapping a late leaf or gate on an earlier net brought its latest register within 9 ps of the mean plus 5 ps when it was measured, but each later tap loads the nets that the earlier ones use, and the row counter's leaf ended where it started. The last row is the tree that went on to routing. Its mean flip-flop arrival is 340.5 ps, so even a perfect balance would leave the insertion delay near the limit of 350 ps. The root of the problem is the distance from the southwest root to the east end (about 240 um), covered by an H-tree that the tree builder sizes from the register count, and the registers spread over the whole die. The next step is to repeat the tapping until it settles, or to build the trunk and the tree's upper levels by script and leave only the leaves to the tree builder.
