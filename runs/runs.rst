@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at 1.0 GHz, newest last. Setup WNS and TNS are at the slow corner (SS) and hold WNS at the fast corner (FF), as the stage's own report gives them, on placement estimates up to global routing and on extracted parasitics after detailed routing. Area is the standard-cell area without taps and fill. The records named in the last column give the causes and fixes.
+
+===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
+Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area       Record
+===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
+1    detailed placement        37841b1  -6.8 ps    n/a        -16 ps    n/a       n/a  n/a        ``placement.rst``, earlier session
+2    clock tree                37841b1  -31.7 ps   n/a        +3.3 ps   n/a       n/a  n/a        ``clock_tree.rst``, earlier session
+3    detailed placement        37841b1  +1.0 ps    0          -15.8 ps  n/a       n/a  6,805 um2  ``placement.rst``
+4    detailed route (stopped)  37841b1  -1.9 ps    -7.3 ps    +9.1 ps   0         n/a  n/a        ``routing.rst``, DRT-0509
+5    clock tree                7299c99  -0.8 ps    -2.8 ps    +9.2 ps   n/a       n/a  n/a        ``clock_tree.rst``
+6    detailed route (stopped)  7299c99  -0.8 ps    -2.0 ps    +14.3 ps  0         n/a  n/a        ``routing.rst``, DRT-0255
+7    detailed placement        a8c4c54  +7.3 ps    0          -15.7 ps  n/a       n/a  6,825 um2  ``placement.rst``
+8    clock tree                a8c4c54  -0.3 ps    -1.0 ps    +14.3 ps  n/a       n/a  n/a        ``clock_tree.rst``, 394 ps insertion
+9    detailed route (running)  491d661  -16.3 ps   -143.3 ps  +7.8 ps   0         n/a  n/a        ``clock_tree.rst``, GR figures after repair
+===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
+
+Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.

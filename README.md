@@ -1,0 +1,99 @@
+# Joaquinite-SHP
+
+Joaquinite-SHP is a direction-adaptive luma sharpener for one camera pipe of an ISP. It takes two 10-bit pixels a cycle on an AXI4-Stream subset, keeps four lines in eight 256x128 SRAMs, finds the edge direction among eight orientations in each 5x5 window, filters along and across the edge, and adds the gained, cored and clamped detail back. Its configuration registers sit on a daisy-chained ring on a clock of their own and take effect at start of frame. The block is hardened on ASAP7 at 1.0 GHz as one flat macro.
+
+<img src="runs/route.png" width="480" alt="Routed layout">
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the system view (ring, reset order, update procedure) is in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The figures below are from commit 8dba217 and the runs recorded in [runs/](runs/runs.rst). The RTL is frozen (see below). The design is **not signed off**: no `signoff run` of the whole design has passed, and the open items are listed in `signoff/pending` and below.
+
+Closed:
+
+- Specification, interface, integration notes and design review, with the test or run that covers each review finding (R1 to R13 and S1 to S4).
+- Bit-exact reference model, RTL and self-checking testbench. `signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` passes: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants).
+- Flow from synthesis to detailed routing at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree and ECO stages written for this design. Placed timing meets at the slow corner (+7.3 ps), and every pipeline stage from the window register on uses 92.6% to 99.3% of the period on the placed database.
+- CI (`make ci`): sign-off of the sources, generated files, the flow through global placement with the constraint check, `signoff run --early` on the stitched database, the floorplan check, the scan shift simulation and the four-state reset simulation.
+
+Open:
+
+- Clock distribution misses its targets on the clock-tree database: 383.1 ps of insertion (limit 350) and 93.1 ps of flip-flop skew (limit 80). [runs/clock_tree.rst](runs/clock_tree.rst) gives the attempts and the cause.
+- Detailed routing of run 9 had not converged at this commit (1,635 violations after its second iteration), so there is no routed database, GDS, hand-off views or whole `signoff run` yet, and the checks that need them (clock report, stage balance, routing layers and scan shift on the final database, SLVT share, IR drop, DRC and LVS) have not run on the layout.
+- ORIENTATIONS stays at 8, although 6 would bring the final cell count nearer 50,000 ([runs/orientations.rst](runs/orientations.rst)).
+- Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (proved by k-induction outside the repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. The last three rest on reasoning and on random runs against the model, not on a proof.
+- The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
+
+
+## Targets
+
+All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "CTS" figures are from the clock-tree stage on placement parasitics, "GR" from global routing.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Pixel clock, setup | 1.0 GHz | WNS +7.3 ps placed; -16.3 ps (TNS -143 ps) GR after repair | runs 7 and 9 |
+| Hold at FF | met | +7.8 ps GR after repair | run 9 |
+| Ring clock, scan shift | 100 MHz each | constrained in both modes; `signoff --early` passes on the GR database | run 9 |
+| Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | `signoff --early` |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | set from the mean clock arrival | `signoff --early` |
+| Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | bench |
+| Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | bench |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 92.6% to 99.3% placed | run 7 |
+| Clock insertion | at most 350 ps | 383.1 ps (CTS) | run 9, open |
+| Clock skew | at most 80 ps | 93.1 ps (CTS), ring_clk 29.5 ps | run 9, open |
+| Outline | about 1.8:1 at 54% | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um | floorplan check |
+| Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | floorplan check |
+| Layers | signals M1 to M7, power M8 and M9 | flow settings and grid pass the floorplan check | |
+| Static IR drop | 3% a rail, 2 mW an SRAM | not measured yet | |
+| SLVT share | at most 35% | 10.0% after CTS | run 9 |
+| Size | about 50,000 cells | 53,412 after CTS, 54,071 after GR repair (without taps) | run 9 |
+
+
+## Build and test
+
+The project needs these tools on the PATH: `signoff` (the sign-off command, required for every check of the design), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, and KLayout's Python module under `$PYTHON_EXE`. `$FLOW_HOME` must point at OpenROAD-flow-scripts with its asap7 platform, whose cell and fakeram views the flow reads in place.
+
+The test command is:
+
+    make ci
+
+It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check, `signoff run --early` and the floorplan check, stitches and shifts the scan chains, and runs the four-state reset simulation. It takes about 10 to 15 minutes. `.ci/run` installs what is missing and calls it.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make route`, `make final` | Layout from synthesis to the routed database and the GDS, one stage a checkpoint under `build/` |
+| `make signoff` | Everything from a clean build to GDS, the hand-off views, `signoff run`, and the project's own checks |
+| `make views` | Abstract LEF, netlist, SPEF, SDC per mode and Liberty per corner |
+| `make picture PICTURE_DB=...` | A PNG of a database |
+| `make clock-report`, `stage-balance-final`, `check-floorplan-final`, `vt-share`, `check-layers`, `scan-sim`, `xprop` | The project's own checks of the targets that `signoff` does not measure |
+
+`build/` is a scratch folder, and every stage is redone when the content of its inputs changes.
+
+## RTL freeze
+
+The RTL is frozen from this landing on. A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. The figures for the outline, from the floorplan stage of the frozen RTL:
+
+| Item | Value |
+|---|---|
+| Standard cells after synthesis | 44,092 cells, 5,846.2 um2 |
+| Standard cells after scan replacement (5,789 flip-flops) | 6,268.2 um2 |
+| SRAMs (8 x fakeram_256x128) | 11,235.8 um2 |
+| Core at 54% and 1.8:1, on whole rows and sites | 242.352 x 133.920 um, 53.9% |
+| Die, 2.16 um margin | 246.672 x 138.240 um (34,100.0 um2) |
+
+The derivation is in the floorplan section of the specification.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | Specification, interface, integration notes, design review |
+| `model/` | Reference model, kernel and tap tables (generator of `rtl/shp_tables_pkg.sv`), case generator |
+| `rtl/`, `tb/`, `tests/` | RTL, testbench, generated test cases, scan shift and four-state simulations |
+| `constraints/` | SDC by mode: `func` (with the scan ports in a second file) and `shift` |
+| `flow/`, `scripts/` | Flow stages and the project's own checks |
+| `signoff/` | Sign-off configuration, the locked limits and the open items |
+| `runs/` | Runs table and records with pictures and report excerpts |
