@@ -238,7 +238,8 @@ VIEWS := $(addprefix $(BUILD_DIR)/views/shp,.lef .v .spef _func.sdc _shift.sdc _
 
 views: $(VIEWS) $(BUILD_DIR)/final/shp.gds
 
-$(VIEWS) &: $(BUILD_DIR)/final/shp.odb flow/views.tcl constraints/shp_func.sdc constraints/shp_shift.sdc \
+$(VIEWS) &: $(BUILD_DIR)/final/shp.odb flow/views.tcl constraints/shp_func.sdc constraints/shp_func_scan.sdc \
+  constraints/shp_shift.sdc \
   $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON)
 	@mkdir -p $(BUILD_DIR)/views
 	for session in func shift SS FF; do \

@@ -159,6 +159,9 @@ if {$session in {func shift}} {
   # picked over both corners, as in the flow, so both stay loaded here.
   read_parasitics [list $slow_corner $fast_corner]
   read_sdc constraints/${design_name}_$session.sdc
+  if {$session eq "func"} {
+    read_sdc constraints/${design_name}_func_scan.sdc
+  }
   set sdc $views_dir/${design_name}_$session.sdc
   write_sdc -no_timestamp $sdc
   check_view $sdc
@@ -182,6 +185,7 @@ if {$session in [list $slow_corner $fast_corner]} {
   # Read the constraints
   read_parasitics [list $session]
   read_sdc $model_sdc
+  read_sdc constraints/${design_name}_func_scan.sdc
 
   # Check the loaded constraints
   set loaded_sdc $model_dir/${design_name}_func_${session}_loaded.sdc
