@@ -21,28 +21,19 @@ foreach flavour $vt_flavours {
 filler_placement $fill_cells
 global_connect
 
-# Count markers and wire
-set markers [drt::detailed_route_num_drvs]
-report_line "detailed route: $markers DRC markers"
-set dbu [$block getDefUnits]
-set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    incr wire_length [$wire getLength]
-  }
-}
-report_line [format "signal wire length %.0f um" [expr {double($wire_length) / $dbu}]]
-
-# Check antennas
-check_antennas -report_file $build_dir/route/antenna.rpt
-report_line "antenna violations [ant::antenna_violation_count]"
-
-# Write before extraction
-# Extraction drops the router's patches, so the database and DEF are written
-# from the session as routed.
+# Write before anything else
+# Extraction drops the router's patches, so the database and DEF are
+# written from the session as routed. Writing them first also keeps an
+# hour of routing when a later report fails.
 write_checkpoint route
 write_def $build_dir/route/$design_name.def
+
+# Count markers and antennas
+# The router prints the wire length by layer in the log.
+set markers [drt::detailed_route_num_drvs]
+report_line "detailed route: $markers DRC markers"
+check_antennas -report_file $build_dir/route/antenna.rpt
+report_line "antenna violations [ant::antenna_violation_count]"
 
 # Time on extracted parasitics
 # The kit has one set of extraction rules, so both corners read the same SPEF.

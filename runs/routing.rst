@@ -34,3 +34,21 @@ The floorplan now places each SRAM with ``place_macro``, which snaps it to the t
    check_floorplan: FAIL  macro 1 has every signal pin on a M4 track (267 off)
 
 and passes on the new one. The whole flow was run again from the floorplan.
+
+First detailed route
+--------------------
+
+The pass of commit 491d661 routed in 79 minutes at 8 threads and about 22 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14977.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2300.      (1)
+   [INFO DRT-0199]   Number of violations = 1635.      (2)
+   [INFO DRT-0199]   Number of violations = 135.       (3)
+   [INFO DRT-0199]   Number of violations = 7.         (4, 5)
+   [INFO DRT-0199]   Number of violations = 0.         (6, stubborn tiles)
+   route: detailed route: 0 DRC markers
+   Total wire length = 341199 um.
+
+The wire is on M2 (88,699 um), M3 (95,257 um), M4 (83,661 um), M5 (14,748 um), M6 (58,509 um) and M7 (322 um). The stage then stopped before it wrote the database, on its own count of the wire length (``dbWire getLength`` returns a pointer in this OpenROAD version), and the routing was lost. The stage now writes the database and the DEF right after fill and before any report, and the router's own log gives the wire length. Detailed routing ran again from the global-route checkpoint.
