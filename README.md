@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below are from commit 8dba217 and the runs recorded in [runs/](runs/runs.rst). The RTL is frozen (see below). The design is **not signed off**: no `signoff run` of the whole design has passed, and the open items are listed in `signoff/pending` and below.
+The figures below are from commit 3ba8eaa and the runs recorded in [runs/](runs/runs.rst). The RTL is frozen (see below). The design is **not signed off**: no `signoff run` of the whole design has passed, and the open items are listed in `signoff/pending` and below.
 
 Closed:
 
@@ -20,7 +20,7 @@ Closed:
 Open:
 
 - Clock distribution misses its targets on the clock-tree database: 383.1 ps of insertion (limit 350) and 93.1 ps of flip-flop skew (limit 80). [runs/clock_tree.rst](runs/clock_tree.rst) gives the attempts and the cause.
-- Detailed routing of run 9 had not converged at this commit (1,635 violations after its second iteration), so there is no routed database, GDS, hand-off views or whole `signoff run` yet, and the checks that need them (clock report, stage balance, routing layers and scan shift on the final database, SLVT share, IR drop, DRC and LVS) have not run on the layout.
+- Detailed routing of run 9 reached 0 markers in 79 minutes, but the stage stopped on a report before it wrote the database ([runs/routing.rst](runs/routing.rst)), and the rerun had not finished at this commit. There is therefore no routed database, GDS, hand-off views or whole `signoff run` yet, and the checks that need them (clock report, stage balance, routing layers and scan shift on the final database, SLVT share, IR drop, DRC and LVS) have not run on the layout.
 - ORIENTATIONS stays at 8, although 6 would bring the final cell count nearer 50,000 ([runs/orientations.rst](runs/orientations.rst)).
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (proved by k-induction outside the repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. The last three rest on reasoning and on random runs against the model, not on a proof.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
