@@ -58,3 +58,17 @@ late leaves and 17 late gates tapped earlier           383.1 ps   93.1 ps
 =====================================================  =========  ==========
 
 A delay-buffer derate of 0.5 or 0.75 on the late-leaf run gave exactly the same tree as the default. Tapping a late leaf or gate on an earlier net brought its latest register within 9 ps of the mean plus 5 ps when it was measured, but each later tap loads the nets that the earlier ones use, and the row counter's leaf ended where it started. The last row is the tree that went on to routing. Its mean flip-flop arrival is 340.5 ps, so even a perfect balance would leave the insertion delay near the limit of 350 ps. The root of the problem is the distance from the southwest root to the east end (about 240 um), covered by an H-tree that the tree builder sizes from the register count, and the registers spread over the whole die. The next step is to repeat the tapping until it settles, or to build the trunk and the tree's upper levels by script and leave only the leaves to the tree builder.
+
+On the routed database
+----------------------
+
+``scripts/clock_report.tcl`` on the routed database of the last pass, with parasitics extracted by the kit's rules at the slow corner:
+
+.. code-block:: text
+
+   clock_report: clk      insertion  390.3 ps (limit 350) FAIL, at u_front.u_stream_control.row[3]$_SDFFE_PP0P_/CLK
+   clock_report: clk      skew        96.0 ps (limit 80) FAIL, 5345 flops from 294.3 ps at u_datapath.st06_coherence[18]$_SDFF_PP0_/CLK to 390.3 ps at u_front.u_stream_control.row[3]$_SDFFE_PP0P_/CLK
+   clock_report: ring_clk insertion  205.4 ps (limit 350) pass, at u_ring.gen_gain[8].along_value[7]$_DFF_P_/CLK
+   clock_report: ring_clk skew        32.3 ps (limit 80) pass, 448 flops from 173.1 ps at u_ring.gen_gain[15].across_value[7]$_DFF_P_/CLK to 205.4 ps at u_ring.gen_gain[8].along_value[7]$_DFF_P_/CLK
+
+The SRAMs are clocked from 39.4 ps before to 21.8 ps after the mean of their launching registers. Routing added 7 ps to the clock-tree stage's estimate, and the row counter's leaf is still the latest sink.

@@ -183,16 +183,26 @@ check [expr {$min_routing_layer eq "M2" && $max_routing_layer eq "M7"}] \
 set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer $max_routing_layer] getRoutingLevel]
 set high_wires 0
-set shape [odb::new_dbShape]
+# Read wires with the wire decoder, since dbWire getShape takes other
+# arguments in this OpenROAD version and stopped the check on a routed database.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
     continue
   }
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    $wire getShape $index $shape
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$code == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_signal} {
       incr high_wires
       break
     }
