@@ -52,3 +52,26 @@ The pass of commit 491d661 routed in 79 minutes at 8 threads and about 22 GB:
    Total wire length = 341199 um.
 
 The wire is on M2 (88,699 um), M3 (95,257 um), M4 (83,661 um), M5 (14,748 um), M6 (58,509 um) and M7 (322 um). The stage then stopped before it wrote the database, on its own count of the wire length (``dbWire getLength`` returns a pointer in this OpenROAD version), and the routing was lost. The stage now writes the database and the DEF right after fill and before any report, and the router's own log gives the wire length. Detailed routing ran again from the global-route checkpoint.
+
+Second detailed route and the ECO
+---------------------------------
+
+The rerun from the global-route checkpoint repeated the first one exactly (14,977 violations down to 0 in six iterations) and wrote the database. Its own figures on extracted parasitics:
+
+.. code-block:: text
+
+   route: detailed route: 0 DRC markers
+   route: antenna violations 0
+   route: detailed route, extracted SS: setup WNS -3.6 ps, TNS -14.9 ps, hold WNS 17.9 ps
+   route: detailed route, extracted FF: setup WNS 354.6 ps, TNS 0.0 ps, hold WNS 0.2 ps
+
+The ECO stage, which also reads the scan ports' functional budgets, found four slew violations, -3.6 ps of setup and -5.3 ps of hold at the fast corner. Repair added 306 cells and resized 4, and 610 nets lost their wiring. Its incremental detailed route then reported broken connectivity on 7,111 nets that it had not touched and stopped with a segmentation fault:
+
+.. code-block:: text
+
+   eco: repair added 306 cells and changed 4, rerouting 610 nets
+   Error: checkConnectivity break, net s_tdata[13]
+   Error: net11665 11 pin not visited #guides = 103
+   /bin/bash: line 1: 20377 Segmentation fault      openroad -no_init -exit -log build/eco/eco.log flow/eco.tcl
+
+There was no time left in the session for another hour of routing, so the routed database was copied by hand to the ECO checkpoint, as the stage itself does when nothing fails, and the final database, DEF, netlist and GDS were written from it by ``make final``. The final database therefore carries the routed stage's -3.6 ps of setup, the fast-corner hold misses of the scan ports and the four slew violations. ``make final`` from a clean build stops in the ECO stage until the stage is fixed. The next step is the recipe that ``signoff help closing`` gives for an ECO that meets DRT-1231: destroy the wiring of every net and keep the guides, which took about 20 minutes on a block of this size there.

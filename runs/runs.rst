@@ -14,7 +14,7 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 6    detailed route (stopped)  7299c99  -0.8 ps    -2.0 ps    +14.3 ps  0         n/a  n/a        ``routing.rst``, DRT-0255
 7    detailed placement        a8c4c54  +7.3 ps    0          -15.7 ps  n/a       n/a  6,825 um2  ``placement.rst``
 8    clock tree                a8c4c54  -0.3 ps    -1.0 ps    +14.3 ps  n/a       n/a  n/a        ``clock_tree.rst``, 394 ps insertion
-9    detailed route (running)  491d661  -16.3 ps   -143.3 ps  +7.8 ps   0         n/a  n/a        ``clock_tree.rst``, GR figures after repair
+9    detailed route            3ba8eaa  -3.6 ps    -14.9 ps   +0.2 ps   0         0    7,513 um2  ``routing.rst``, ECO stopped, see there
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
-Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
+Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.

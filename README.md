@@ -8,47 +8,50 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below are from commit 3ba8eaa and the runs recorded in [runs/](runs/runs.rst). The RTL is frozen (see below). The design is **not signed off**: no `signoff run` of the whole design has passed, and the open items are listed in `signoff/pending` and below.
+The figures below are from commit 3ba8eaa and the runs recorded in [runs/](runs/runs.rst), the last of them the first full pass to GDS ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen (see below). The design is **not signed off**: `signoff` fails on slack, electrical, rtl, ir, drc and record, and every open item stands in `signoff/pending`.
 
 Closed:
 
 - Specification, interface, integration notes and design review, with the test or run that covers each review finding (R1 to R13 and S1 to S4).
-- Bit-exact reference model, RTL and self-checking testbench. `signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` passes: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants).
-- Flow from synthesis to detailed routing at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree and ECO stages written for this design. Placed timing meets at the slow corner (+7.3 ps), and every pipeline stage from the window register on uses 92.6% to 99.3% of the period on the placed database.
-- CI (`make ci`): sign-off of the sources, generated files, the flow through global placement with the constraint check, `signoff run --early` on the stitched database, the floorplan check, the scan shift simulation and the four-state reset simulation.
+- Bit-exact reference model, RTL and self-checking testbench: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants). The bench also passes on the synthesized and the final netlist.
+- Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. Detailed routing ends with 0 markers and no antenna violation.
+- `signoff` passes lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, routing, power, corners, parasitics, clocks, sdc, constrained, exceptions, lvs and goals.
+- The project's own checks pass on the layout: scan shift through all eight chains on the final netlist, stage balance (82.8% to 95.0%), floorplan and routing layers, SLVT share (11.4%), and the four-state reset simulation.
+- CI (`make ci`), in 712 s on this machine.
 
-Open:
+Open (each in `signoff/pending`):
 
-- Clock distribution misses its targets on the clock-tree database: 383.1 ps of insertion (limit 350) and 93.1 ps of flip-flop skew (limit 80). [runs/clock_tree.rst](runs/clock_tree.rst) gives the attempts and the cause.
-- Detailed routing of run 9 reached 0 markers in 79 minutes, but the stage stopped on a report before it wrote the database ([runs/routing.rst](runs/routing.rst)), and the rerun had not finished at this commit. There is therefore no routed database, GDS, hand-off views or whole `signoff run` yet, and the checks that need them (clock report, stage balance, routing layers and scan shift on the final database, SLVT share, IR drop, DRC and LVS) have not run on the layout.
+- Setup misses by 3.6 ps on 6 endpoints, hold by up to 19.5 ps on a scan input port, 4 clock-gate enable pins exceed the slew limit, and 7 input ports lack a buffer. The ECO stage that repairs these stopped with a segmentation fault in its incremental route, so the final database is the routed one copied through by hand, and `make final` from a clean build stops there ([runs/routing.rst](runs/routing.rst)).
+- Clock distribution: 390.3 ps of insertion (limit 350) and 96.0 ps of flip-flop skew (limit 80) on the routed database ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- Static IR drop of 4.75% on VDD and 6.64% on VSS (limit 3%), and 62 DRC markers of M6.W.2 (vertical M6 wider than 0.64 um) in the east half.
+- `rtl`: 272 registers' next states differ from the RTL, in stage 4 and in bits that synthesis removed as constant, while equivalence with the synthesized netlist and the bench on both netlists pass. Not investigated yet.
+- No whole `signoff run` with `--record` yet: the checks ran as four group runs side by side.
 - ORIENTATIONS stays at 8, although 6 would bring the final cell count nearer 50,000 ([runs/orientations.rst](runs/orientations.rst)).
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (proved by k-induction outside the repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. The last three rest on reasoning and on random runs against the model, not on a proof.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
 
-
 ## Targets
 
-All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "CTS" figures are from the clock-tree stage on placement parasitics, "GR" from global routing.
+All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the runs of [runs/signoff.rst](runs/signoff.rst) on the final database of run 9.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup | 1.0 GHz | WNS +7.3 ps placed; -16.3 ps (TNS -143 ps) GR after repair | runs 7 and 9 |
-| Hold at FF | met | +7.8 ps GR after repair | run 9 |
-| Ring clock, scan shift | 100 MHz each | constrained in both modes; `signoff --early` passes on the GR database | run 9 |
-| Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | `signoff --early` |
-| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | set from the mean clock arrival | `signoff --early` |
+| Pixel clock, setup | 1.0 GHz | WNS -3.6 ps, 6 endpoints (placed +7.3 ps) | signoff, open |
+| Hold, every corner | met | -19.5 ps at FF on scan_in[6]; every other endpoint met | signoff, open |
+| Ring clock, scan shift | 100 MHz each | shift setup +354.5 ps at SS; ring paths met | signoff |
+| Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | signoff sdc |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 25.8 ps | signoff sdc, clocks |
 | Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | bench |
 | Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | bench |
-| Stage balance, stages 3 to 11 | 75% to 100% of the period | 92.6% to 99.3% placed | run 7 |
-| Clock insertion | at most 350 ps | 383.1 ps (CTS) | run 9, open |
-| Clock skew | at most 80 ps | 93.1 ps (CTS), ring_clk 29.5 ps | run 9, open |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.8% to 95.0% routed | stage balance script |
+| Clock insertion | at most 350 ps | 390.3 ps (clk), 205.4 ps (ring_clk) | clock report, open |
+| Clock skew | at most 80 ps | 96.0 ps (clk), 32.3 ps (ring_clk) | clock report, open |
 | Outline | about 1.8:1 at 54% | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um | floorplan check |
 | Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | floorplan check |
-| Layers | signals M1 to M7, power M8 and M9 | flow settings and grid pass the floorplan check | |
-| Static IR drop | 3% a rail, 2 mW an SRAM | not measured yet | |
-| SLVT share | at most 35% | 10.0% after CTS | run 9 |
-| Size | about 50,000 cells | 53,412 after CTS, 54,071 after GR repair (without taps) | run 9 |
-
+| Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 (322 um on M7) | routing-layer check |
+| Static IR drop | 3% a rail, 2 mW an SRAM | 4.75% VDD, 6.64% VSS | signoff ir, open |
+| SLVT share | at most 35% | 11.4% | SLVT share script |
+| Size | about 50,000 cells | 54,071 cells without taps and fill, 7,512.7 um2 | signoff placement |
 
 ## Build and test
 
