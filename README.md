@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below are from commit 3ba8eaa and the runs recorded in [runs/](runs/runs.rst), the last of them the first full pass to GDS ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen (see below). The design is **not signed off**: `signoff` fails on slack, electrical, rtl, ir, drc and record, and every open item stands in `signoff/pending`.
+The figures below are from commit 3ba8eaa and the runs recorded in [runs/](runs/runs.rst), the last of them the first full pass to GDS ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen (see below). The design is **not signed off**: a whole `signoff run` ends in SIGNOFF OPEN with slack, electrical, rtl, ir and drc open, and every open item stands in `signoff/pending`.
 
 Closed:
 
@@ -16,6 +16,7 @@ Closed:
 - Bit-exact reference model, RTL and self-checking testbench: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants). The bench also passes on the synthesized and the final netlist.
 - Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. Detailed routing ends with 0 markers and no antenna violation.
 - `signoff` passes lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, routing, power, corners, parasitics, clocks, sdc, constrained, exceptions, lvs and goals.
+- Hand-off views written from the final database: abstract LEF with the supply pins on M9, netlist, SPEF, SDC for both modes and a Liberty model per corner, each corner in a session of its own.
 - The project's own checks pass on the layout: scan shift through all eight chains on the final netlist, stage balance (82.8% to 95.0%), floorplan and routing layers, SLVT share (11.4%), and the four-state reset simulation.
 - CI (`make ci`), in 712 s on this machine.
 
@@ -25,7 +26,6 @@ Open (each in `signoff/pending`):
 - Clock distribution: 390.3 ps of insertion (limit 350) and 96.0 ps of flip-flop skew (limit 80) on the routed database ([runs/clock_tree.rst](runs/clock_tree.rst)).
 - Static IR drop of 4.75% on VDD and 6.64% on VSS (limit 3%), and 62 DRC markers of M6.W.2 (vertical M6 wider than 0.64 um) in the east half.
 - `rtl`: 272 registers' next states differ from the RTL, in stage 4 and in bits that synthesis removed as constant, while equivalence with the synthesized netlist and the bench on both netlists pass. Not investigated yet.
-- No whole `signoff run` with `--record` yet: the checks ran as four group runs side by side.
 - ORIENTATIONS stays at 8, although 6 would bring the final cell count nearer 50,000 ([runs/orientations.rst](runs/orientations.rst)).
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (proved by k-induction outside the repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. The last three rest on reasoning and on random runs against the model, not on a proof.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
