@@ -18,7 +18,7 @@ Closed:
 - `signoff` passes lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, routing, power, corners, parasitics, clocks, sdc, constrained, exceptions, lvs and goals.
 - Hand-off views written from the final database: abstract LEF with the supply pins on M9, netlist, SPEF, SDC for both modes and a Liberty model per corner, each corner in a session of its own.
 - The project's own checks pass on the layout: scan shift through all eight chains on the final netlist, stage balance (82.8% to 95.0%), floorplan and routing layers, SLVT share (11.4%), and the four-state reset simulation.
-- CI (`make ci`), in 712 s on this machine.
+- CI (`make ci`) passes at this commit, in 712 to 806 s on this machine.
 
 Open (each in `signoff/pending`):
 
