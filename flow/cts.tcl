@@ -129,6 +129,19 @@ global_connect
 detailed_placement
 report_line "split [llength $gates] clock gates into [expr {[llength $gates] + $copies}], at most $gate_group_size registers each, as [$gate_master getName]"
 
+# Buffer the copies' enables
+# The copies hang on the enable and test-enable nets that repair before the
+# tree had buffered for one gate each, and scan_en then reached 0.38 ns of
+# slew at four copies. The resizer leaves a net under case analysis alone,
+# so scan_en is released for the repair.
+set before_repair [llength [$block getInsts]]
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+report_line "enable repair after the split added [expr {[llength [$block getInsts]] - $before_repair}] buffers"
+
 # Place a root buffer at each clock pin
 # clk enters at the southwest corner and ring_clk on the north edge. A strong
 # buffer right at the pin drives the long wire into the tree, not the port.
@@ -273,6 +286,7 @@ detailed_placement
 # Time with the tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
+read_sdc $func_scan_sdc
 estimate_parasitics -placement
 
 # Collect the ungated tree nets

@@ -4,7 +4,6 @@ source flow/open.tcl
 open_checkpoint route
 set ::clock_tree_built 1
 read_constraints
-read_sdc constraints/shp_func_scan.sdc
 open_report eco
 
 set block [ord::get_db_block]

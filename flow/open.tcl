@@ -26,8 +26,13 @@ proc open_checkpoint {stage} {
 }
 
 proc read_constraints {} {
-  global func_sdc platform_dir m8_resistance m9_resistance
+  global func_sdc func_scan_sdc platform_dir m8_resistance m9_resistance
   read_sdc $func_sdc
+  # The scan ports' budgets, once the chains are stitched, so that repair
+  # sees the hold paths from scan_in to the first scan inputs
+  if {[[ord::get_db_block] findBTerm "scan_in\[0\]"] ne "NULL"} {
+    read_sdc $func_scan_sdc
+  }
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance

@@ -19,6 +19,31 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+# Buffer the input ports
+# Each input port drives its logic through a buffer of its own. repair_design
+# leaves a port whose net needs no repair driving its loads directly, which
+# it did for seven ports. The clock ports get their root buffers in the
+# clock tree stage.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+      || [$port getName] in {clk ring_clk}} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell -buffer_name input_port_buffer$port_buffers
+    incr port_buffers
+  }
+}
+report_line "buffered $port_buffers input ports that drove logic directly"
+
 # Repair setup at the slow corner
 # The setup margin covers what legalization costs, since a second repair
 # after legalization displaced cells again and lost more than it won.

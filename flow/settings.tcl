@@ -51,6 +51,7 @@ set fast_corner FF
 
 # Constraints
 set func_sdc constraints/shp_func.sdc
+set func_scan_sdc constraints/shp_func_scan.sdc
 set clock_period_ps 1000
 
 # Cells kept out of mapping and repair
@@ -63,6 +64,7 @@ set abc_delay_target_ps 800
 set tie_high_cell [list TIEHIx1_ASAP7_75t_$primary_suffix H]
 set tie_low_cell [list TIELOx1_ASAP7_75t_$primary_suffix L]
 set buffer_cell [list BUFx2_ASAP7_75t_$primary_suffix A Y]
+set port_buffer_cell BUFx4_ASAP7_75t_$primary_suffix
 
 # Scan replacement
 set scan_flop_from DFFHQNx1_ASAP7_75t
@@ -92,10 +94,16 @@ set vertical_pin_layer M5
 # Power grid
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.6 spacing 2.0 pitch 20.0 offset 5.0}
+# The M8 straps lie between the M6 strap pairs (0.369 to 1.041 um above the
+# core edge, every 5.4 um), one net to each gap, so that the stacked vias from
+# M5 to M8 cross no M6 strap of the other net. Offsets give a strap's centre.
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 3.405}
 set m9_strap {width 1.6 spacing 2.0 pitch 20.0 offset 5.0}
 set sram_strap {width 0.12 spacing 0.072 pitch 2.4 offset 0.6}
 set m5_m8_cut_pitch {0.078 0.078}
+# Seven rows of cuts keep the stack's M6 and M7 pads 0.5 um long, within the
+# deck's largest vertical M6 width of 0.64 um (M6.W.2)
+set m5_m8_max_rows 7
 set m8_m9_cut_pitch {0.114 0.114}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
