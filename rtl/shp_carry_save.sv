@@ -1,6 +1,8 @@
 // Carry-save reduction tree
 
-module shp_carry_save #(
+module shp_carry_save
+  import shp_datapath_pkg::*;
+#(
   parameter int ROWS = 3,
   parameter int WIDTH = 8
 ) (
@@ -9,27 +11,7 @@ module shp_carry_save #(
   output logic [WIDTH-1:0]           carry
 );
 
-  // Count the rows left after a number of 3:2 levels
-  function automatic int rows_after(int levels);
-    int count;
-    count = ROWS;
-    for (int l = 0; l < levels; l++) begin
-      count = (count / 3) * 2 + count % 3;
-    end
-    return count;
-  endfunction
-
-  // Count the levels down to two rows
-  function automatic int level_total();
-    int levels;
-    levels = 0;
-    while (rows_after(levels) > 2) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = level_total();
+  localparam int LEVELS = tree_levels(ROWS);
 
   // Every row is taken modulo 2^WIDTH, so carries out of the top bit are dropped
   logic [ROWS-1:0][WIDTH-1:0] level_rows [LEVELS+1];
@@ -37,9 +19,9 @@ module shp_carry_save #(
   assign level_rows[0] = rows;
 
   for (genvar l = 0; l < LEVELS; l++) begin : gen_level
-    localparam int INPUTS = rows_after(l);
+    localparam int INPUTS = tree_rows_after(ROWS, l);
     localparam int GROUPS = INPUTS / 3;
-    localparam int OUTPUTS = rows_after(l + 1);
+    localparam int OUTPUTS = tree_rows_after(ROWS, l + 1);
 
     // Compress groups of three rows
     for (genvar g = 0; g < GROUPS; g++) begin : gen_group

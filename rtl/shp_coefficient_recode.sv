@@ -8,18 +8,6 @@ module shp_coefficient_recode
   output logic [FILTER_BITS-1:0]                          offset
 );
 
-  localparam int PRODUCT_BITS = PAIR_SUM_BITS + 1;
-
-  // Sum the sign offsets of every partial product
-  function automatic int sign_constant();
-    int total;
-    total = 0;
-    for (int k = 0; k < COEFFICIENT_DIGITS; k++) begin
-      total -= 3 << (PRODUCT_BITS + 2 * k);
-    end
-    return total;
-  endfunction
-
   // Recode each coefficient in radix 4
   logic [2:0][COEFFICIENT_DIGITS-1:0] negate;
 
@@ -37,14 +25,20 @@ module shp_coefficient_recode
     end
   end
 
-  // Fold the sign offsets and the +1 of every negated partial product into one row
+  // Count the negated partial products
+  logic [NEGATE_COUNT_BITS-1:0] negate_count;
+
   always_comb begin
-    offset = FILTER_BITS'(sign_constant());
+    negate_count = '0;
     for (int t = 0; t < 3; t++) begin
       for (int k = 0; k < COEFFICIENT_DIGITS; k++) begin
-        offset = offset + (FILTER_BITS'(negate[t][k]) << (2 * k));
+        negate_count = negate_count + (NEGATE_COUNT_BITS'(negate[t][k]) << (2 * k));
       end
     end
   end
+
+  // The count stays below 256 and the sign offsets start at bit 12,
+  // so the offset row is the two side by side and its upper bits are constant.
+  assign offset = SIGN_OFFSET | FILTER_BITS'(negate_count);
 
 endmodule

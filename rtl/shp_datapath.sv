@@ -275,9 +275,15 @@ module shp_datapath
   always_ff @(posedge clock_coefficient_shadow) begin
     shadow_along_digit <= along_digit;
     shadow_across_digit <= across_digit;
-    shadow_along_offset <= along_offset;
-    shadow_across_offset <= across_offset;
+    shadow_along_offset[NEGATE_COUNT_BITS-1:0] <= along_offset[NEGATE_COUNT_BITS-1:0];
+    shadow_across_offset[NEGATE_COUNT_BITS-1:0] <= across_offset[NEGATE_COUNT_BITS-1:0];
   end
+
+  // Tie the constant offset bits instead of shadowing them
+  // Synthesis removes flops with a constant input, and their RTL copies would start
+  // from any value when the netlist is compared with the RTL.
+  assign shadow_along_offset[FILTER_BITS-1:NEGATE_COUNT_BITS] = SIGN_OFFSET[FILTER_BITS-1:NEGATE_COUNT_BITS];
+  assign shadow_across_offset[FILTER_BITS-1:NEGATE_COUNT_BITS] = SIGN_OFFSET[FILTER_BITS-1:NEGATE_COUNT_BITS];
 
   // Gain tables for stage 8
   logic [GAIN_ENTRIES-1:0][GAIN_BITS-1:0] shadow_gain_along;
@@ -394,12 +400,37 @@ module shp_datapath
     st03_first <= win_first;
     st03_last <= win_last;
     st03_frame <= win_frame;
-    st03_kernel_sum <= kernel_sum;
-    st03_kernel_carry <= kernel_carry;
     st03_pair_sum <= pair_sum;
     st03_centre <= centre;
     st03_minimum <= minimum;
     st03_maximum <= maximum;
+  end
+
+  // Register only the response bits that the kernel leaves free
+  // A bit of fixed value gets no flop, because synthesis removes it and a flop
+  // kept here would start from any value when the netlist is compared with the RTL.
+  for (genvar i = 0; i < ORIENTATIONS; i++) begin : gen_st03_response
+    localparam tree_fixed_t FIXED = response_fixed(i);
+
+    for (genvar p = 0; p < PAIR_PIXELS; p++) begin : gen_pixel
+      for (genvar b = 0; b < RESPONSE_BITS; b++) begin : gen_bit
+        if (FIXED.sum_fixed[b]) begin : gen_sum_fixed
+          assign st03_kernel_sum[p][i][b] = FIXED.sum_value[b];
+        end else begin : gen_sum_register
+          always_ff @(posedge clock_st03) begin
+            st03_kernel_sum[p][i][b] <= kernel_sum[p][i][b];
+          end
+        end
+
+        if (FIXED.carry_fixed[b]) begin : gen_carry_fixed
+          assign st03_kernel_carry[p][i][b] = FIXED.carry_value[b];
+        end else begin : gen_carry_register
+          always_ff @(posedge clock_st03) begin
+            st03_kernel_carry[p][i][b] <= kernel_carry[p][i][b];
+          end
+        end
+      end
+    end
   end
 
   // Stage 4: response magnitudes
@@ -558,14 +589,37 @@ module shp_datapath
     st07_first <= st06_first;
     st07_last <= st06_last;
     st07_frame <= st06_frame;
-    st07_along_sum <= along_sum;
-    st07_along_carry <= along_carry;
-    st07_across_sum <= across_sum;
-    st07_across_carry <= across_carry;
     st07_coherence <= st06_coherence;
     st07_centre <= st06_centre;
     st07_minimum <= st06_minimum;
     st07_maximum <= st06_maximum;
+  end
+
+  // Register only the filter bits that the coefficients leave free
+  localparam tree_fixed_t FILTER_FIXED = filter_fixed();
+
+  for (genvar p = 0; p < PAIR_PIXELS; p++) begin : gen_st07_filter
+    for (genvar b = 0; b < FILTER_BITS; b++) begin : gen_bit
+      if (FILTER_FIXED.sum_fixed[b]) begin : gen_sum_fixed
+        assign st07_along_sum[p][b] = FILTER_FIXED.sum_value[b];
+        assign st07_across_sum[p][b] = FILTER_FIXED.sum_value[b];
+      end else begin : gen_sum_register
+        always_ff @(posedge clock_st07) begin
+          st07_along_sum[p][b] <= along_sum[p][b];
+          st07_across_sum[p][b] <= across_sum[p][b];
+        end
+      end
+
+      if (FILTER_FIXED.carry_fixed[b]) begin : gen_carry_fixed
+        assign st07_along_carry[p][b] = FILTER_FIXED.carry_value[b];
+        assign st07_across_carry[p][b] = FILTER_FIXED.carry_value[b];
+      end else begin : gen_carry_register
+        always_ff @(posedge clock_st07) begin
+          st07_along_carry[p][b] <= along_carry[p][b];
+          st07_across_carry[p][b] <= across_carry[p][b];
+        end
+      end
+    end
   end
 
   // Stage 8: filter sums and gain lookup

@@ -11,54 +11,6 @@ module shp_gradient_bank
   output logic [POSITIONS-1:0][PAIR_SUM_BITS-1:0]        pair_sum
 );
 
-  localparam int OFFSET = 1 << PIXEL_BITS;
-
-  // Count the rows of one kernel
-  function automatic int kernel_rows(int index);
-    int count;
-    count = 0;
-    for (int j = 0; j < POSITIONS; j++) begin
-      count += weight_rows(kernel_weight(ORIENTATIONS, index, j));
-    end
-    return count;
-  endfunction
-
-  // Find the row of one digit of one weight
-  function automatic int kernel_row(int index, int position, int digit_position);
-    int count;
-    count = 0;
-    for (int j = 0; j < POSITIONS; j++) begin
-      for (int b = 0; b < WEIGHT_DIGITS; b++) begin
-        if (j == position && b == digit_position) begin
-          return count;
-        end
-        if (weight_digit(kernel_weight(ORIENTATIONS, index, j), b) != 0) begin
-          count++;
-        end
-      end
-    end
-    return count;
-  endfunction
-
-  // Sum the offsets that the rows leave out
-  function automatic int kernel_constant(int index);
-    int total;
-    int digit;
-    total = 0;
-    for (int j = 0; j < POSITIONS; j++) begin
-      for (int b = 0; b < WEIGHT_DIGITS; b++) begin
-        digit = weight_digit(kernel_weight(ORIENTATIONS, index, j), b);
-        if (digit > 0) begin
-          total -= OFFSET << b;
-        end
-        if (digit < 0) begin
-          total -= (OFFSET - 1) << b;
-        end
-      end
-    end
-    return total;
-  endfunction
-
   // Each difference enters the trees in offset binary (difference + 1024), so every
   // row is unsigned and the offsets of all rows fold into one constant row.
   logic [POSITIONS-1:0][PAIR_SUM_BITS-1:0] offset_difference;
