@@ -67,10 +67,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells HB*]
 
 # Legalize new and resized cells only
-# Unchanged cells are locked so that their wiring stays valid.
+# Unchanged cells are locked so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -85,38 +87,33 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Destroy the wiring of every touched net
-set touched [dict create]
+# Count the changes
 set added 0
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  if {[dict exists $before $name]} {
-    incr changed
-  } else {
+  if {![dict exists $before $name]} {
     incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-report_line "repair added $added cells and changed $changed, rerouting [dict size $touched] nets"
-
-# Reroute the touched nets
+report_line "repair added $added cells and changed $changed"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
+
+# Reroute every signal net along its guides
+# An incremental detailed route that kept the untouched nets' wiring stopped
+# with DRT-1231 (no access point on an unchanged flop's scan enable) after
+# 40 minutes, and an earlier one with a segmentation fault.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+report_line "rerouting $rerouted nets"
+detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 64 -verbose 1
 report_line "detailed route: [drt::detailed_route_num_drvs] DRC markers"
 
 # Fill and write before extraction
