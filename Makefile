@@ -91,12 +91,9 @@ $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/global_route/shp.odb flow/route.t
   $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
 	$(write_stamp)
 
-# The ECO reads sign-off's parasitics when a sign-off run has left them
-ECO_SPEF := $(wildcard $(BUILD_DIR)/signoff/shp/parasitics/*.spef)
-
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/shp.odb flow/eco.tcl constraints/shp_func.sdc \
   constraints/shp_func_scan.sdc \
-  $(PLATFORM_DIR)/rcx_patterns.rules $(ECO_SPEF) $(FLOW_COMMON) FORCE
+  $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
 	$(write_stamp)
 
 GDS_INPUTS := $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)

@@ -9,31 +9,15 @@ open_report eco
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells [lsearch -all -inline -not $dont_use_cells SDF*]]
 
-# Read parasitics
-# Sign-off's own SPEF serves when a sign-off run on this routed database left
-# it. Otherwise the flow extracts with the kit's rules, which sign-off also
-# uses on ASAP7.
+# Extract with the kit's rules
+# Sign-off extracts with the same rules on ASAP7. Its own SPEF is not read,
+# since once this stage has run it describes the final database, not the
+# routed one.
 set route_db $build_dir/route/$design_name.odb
-set signoff_spef $build_dir/signoff/$design_name/parasitics
-set spef_ready 1
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/$design_name.spef
 foreach corner [list $slow_corner $fast_corner] {
-  set spef $signoff_spef/$corner.spef
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $route_db]} {
-    set spef_ready 0
-  }
-}
-if {$spef_ready} {
-  foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $signoff_spef/$corner.spef
-  }
-  report_line "parasitics from sign-off's SPEF"
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco/$design_name.spef
-  foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $build_dir/eco/$design_name.spef
-  }
-  report_line "parasitics from the flow's extraction"
+  read_spef -corner $corner $build_dir/eco/$design_name.spef
 }
 report_timing_summary "routed"
 
@@ -66,7 +50,10 @@ remove_fillers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps
+# The margin covers the change of parasitics when every net is routed again,
+# which cost 3.4 to 4.7 ps of setup slack on the repaired paths.
+set eco_setup_margin_ps 10
+repair_timing -setup -setup_margin $eco_setup_margin_ps
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps
 set_dont_use [get_lib_cells HB*]
