@@ -52,8 +52,10 @@ global_route -start_incremental
 repair_design
 # The margin covers the change of parasitics when every net is routed again,
 # which cost 3.4 to 4.7 ps of setup slack on the repaired paths.
+# New nets made by buffering stopped the resizer with RSZ-0074 (a net whose
+# global route did not reach its pins), so setup is repaired by sizing alone.
 set eco_setup_margin_ps 10
-repair_timing -setup -setup_margin $eco_setup_margin_ps
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps
 set_dont_use [get_lib_cells HB*]
@@ -86,6 +88,91 @@ foreach inst [$block getInsts] {
   }
 }
 report_line "repair added $added cells and changed $changed"
+
+# Split wide clock leaves
+# The tree stage splits only the tree builder's leaf nets, so a gated tree
+# whose upper net drives registers directly kept a leaf 47 um wide across an
+# SRAM, with 98 ps of clock slew at the typical corner. The registers farthest
+# from the rest move to a copy of the leaf's buffer on the same input net.
+set leaf_limit [expr {round(30.0 * [$block getDefUnits])}]
+proc sink_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc place_at_centre {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set driver ""
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      set buffered 1
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || $buffered || ![string match BUF* [[$driver getMaster] getName]]
+      || [llength $sinks] < 2 || [sink_span $sinks] <= $leaf_limit} {
+    continue
+  }
+  set sorted [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set far [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco_part"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_eco_part"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at_centre $copy $far
+  place_at_centre $driver $near
+  report_line [format "clock leaf %s split, %.1f um wide, %d and %d registers" [$net getName] \
+    [expr {[sink_span $sinks] / double([$block getDefUnits])}] [llength $near] [llength $far]]
+  incr split_nets
+}
+if {$split_nets > 0} {
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_eco_part [$inst getName]]
+        && ![string match clkbuf* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+report_line "split $split_nets clock leaves wider than 30 um"
 global_route -end_incremental
 
 # Reroute every signal net along its guides
