@@ -72,3 +72,30 @@ On the routed database
    clock_report: ring_clk skew        32.3 ps (limit 80) pass, 448 flops from 173.1 ps at u_ring.gen_gain[15].across_value[7]$_DFF_P_/CLK to 205.4 ps at u_ring.gen_gain[8].along_value[7]$_DFF_P_/CLK
 
 The SRAMs are clocked from 39.4 ps before to 21.8 ps after the mean of their launching registers. Routing added 7 ps to the clock-tree stage's estimate, and the row counter's leaf is still the latest sink.
+
+Second power grid and constant-bit RTL
+--------------------------------------
+
+Two later passes ran the same clock-tree script. Run 10 (commit a8f956e) had the second power grid (``power_grid.rst``) and buffered input ports, and run 11 (commit 03f50e5) added the RTL change that gives constant carry-save and offset bits no flop. A trial on run 9's placed database also gave the tree builder BUFx16f and BUFx24 buffers.
+
+=====================================================  =========  ==========  ================
+Tree (stage report before repair)                      insertion  flop skew   SRAM offsets
+=====================================================  =========  ==========  ================
+run 9 placement, as kept above                         383.1 ps   93.1 ps     -48.2 to +7.6
+run 9 placement, BUFx16f and BUFx24 added              374.2 ps   80.9 ps     -47.6 to +30.0
+run 10                                                 414.6 ps   112.7 ps    -41.2 to -17.1
+run 11                                                 352.1 ps   83.7 ps     -42.6 to -8.2
+=====================================================  =========  ==========  ================
+
+The larger buffers took 9 ps off the insertion delay but clocked two SRAMs 19 and 30 ps after their launching registers, so they were not kept. In run 10 the row counter's registers again sat at the east edge (x of 235 to 241 um), with their own increment logic beside them, and set the insertion delay at 414.6 ps. In run 11 they did not, and the latest sink is a stage-3 register at 352.1 ps. The spread between runs comes from where placement puts a few small ungated clusters, which the script does not control.
+
+On the final database of run 11, after the ECO stage, ``scripts/clock_report.tcl`` gives:
+
+.. code-block:: text
+
+   clock_report: clk      insertion  360.7 ps (limit 350) FAIL, at u_datapath.st03_maximum[5]$_DFF_P_/CLK
+   clock_report: clk      skew        99.8 ps (limit 80) FAIL, 5345 flops from 260.9 ps at u_datapath.st05_pair_sum[53]$_DFF_P_/CLK to 360.7 ps at u_datapath.st03_maximum[5]$_DFF_P_/CLK
+   clock_report: ring_clk insertion  233.9 ps (limit 350) pass, at u_ring.gen_gain[7].along_value[6]$_DFF_P_/CLK
+   clock_report: ring_clk skew        45.4 ps (limit 80) pass, 448 flops from 188.4 ps at u_ring.overshoot[6]$_DFF_P_/CLK to 233.9 ps at u_ring.gen_gain[7].along_value[6]$_DFF_P_/CLK
+
+Routing and the ECO stage added 8.6 ps to the latest sink and 16 ps to the skew over the stage's estimate, and the SRAMs are clocked 21 to 57 ps before the mean of their launching registers (first ECO round). The leaf splits of the ECO stage run after the tree is balanced, so the tree stage should split every register-driving clock net itself, and the next step is still to build the upper levels by script so that the ungated clusters do not set the insertion delay.

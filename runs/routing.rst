@@ -75,3 +75,39 @@ The ECO stage, which also reads the scan ports' functional budgets, found four s
    /bin/bash: line 1: 20377 Segmentation fault      openroad -no_init -exit -log build/eco/eco.log flow/eco.tcl
 
 There was no time left in the session for another hour of routing, so the routed database was copied by hand to the ECO checkpoint, as the stage itself does when nothing fails, and the final database, DEF, netlist and GDS were written from it by ``make final``. The final database therefore carries the routed stage's -3.6 ps of setup, the fast-corner hold misses of the scan ports and the four slew violations. ``make final`` from a clean build stops in the ECO stage until the stage is fixed. The next step is the recipe that ``signoff help closing`` gives for an ECO that meets DRT-1231: destroy the wiring of every net and keep the guides, which took about 20 minutes on a block of this size there.
+
+ECO trial on the routed database of run 9
+-----------------------------------------
+
+The net-by-net destruction in the ECO stage missed nets that repair changes without moving a cell (pin swaps, removed buffers), so a second version compared each net's pins before and after repair and destroyed the wiring of every net whose pins, or whose cells' places and sizes, had changed. It ran on a copy of run 9's routed database with sign-off's SPEF, at 6 threads:
+
+.. code-block:: text
+
+   eco: setup -3.6 ps, hold -5.3 ps, 4 slew and 0 capacitance violations
+   eco: repair added 286 cells and changed 4, rerouting 577 nets
+   [INFO DRT-0199]   Number of violations = 808.
+   [INFO DRT-0199]   Number of violations = 422.
+   [ERROR DRT-1231] Pin u_datapath.st03_pair_sum\[85\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 151 DRT-1231
+
+The router kept the other nets' wiring, swept the whole die in each of its first two iterations (about 15 minutes each, 24 GB), and stopped in the third on a pin of a register that repair had not touched. The ECO stage of commit 03f50e5 therefore destroys every signal wire after repair and routes the whole design again along its guides, as ``signoff help closing`` describes for DRT-1231. That costs about as long as the first detailed route, and it runs only when the routed database fails timing or a slew or capacitance limit.
+
+ECO stage of run 11
+-------------------
+
+Run 11 routed with 0 markers at -4.7 ps of setup at the slow corner (TNS -5.1 ps) and +2.5 ps of hold at the fast corner. The ECO stage then ran twice on that routed database.
+
+The first round (commit 03f50e5) repaired setup to a margin of 0 and hold to 15 ps, added 148 cells and resized 2, and routed all 54,703 signal nets again in about 45 minutes with 0 markers. Its own report then read -3.4 ps, and the whole sign-off run agreed (-3.4 ps on 2 endpoints). That run also failed the typical-corner clock slew limit of 60 ps on 25 pins (97.9 ps at ``u_front.u_line_buffer.packing[2]``), whose leaf net ran 47 um across an SRAM. The tree stage splits only the tree builder's leaf nets, and this net sat one level higher in a gated tree and drove registers directly.
+
+The second round (commit c497df0) repairs setup to a 10 ps margin by sizing alone, since a trial with buffering stopped with RSZ-0074 on a net that the repair had made, and splits every clock net that drives only registers over more than 30 um:
+
+.. code-block:: text
+
+   eco: repair added 148 cells and changed 59
+   eco: split 33 clock leaves wider than 30 um
+   eco: rerouting 54431 nets
+   eco: detailed route: 0 DRC markers
+   eco: after ECO SS: setup WNS 3.8 ps, TNS 0.0 ps, hold WNS 26.3 ps
+   eco: after ECO FF: setup WNS 336.3 ps, TNS 0.0 ps, hold WNS 0.1 ps
+
+The split leaves were not timed before the reroute, and the fast-corner hold margin came out at 0.1 ps in the stage's own report.

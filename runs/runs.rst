@@ -15,6 +15,12 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 7    detailed placement        a8c4c54  +7.3 ps    0          -15.7 ps  n/a       n/a  6,825 um2  ``placement.rst``
 8    clock tree                a8c4c54  -0.3 ps    -1.0 ps    +14.3 ps  n/a       n/a  n/a        ``clock_tree.rst``, 394 ps insertion
 9    detailed route            3ba8eaa  -3.6 ps    -14.9 ps   +0.2 ps   0         0    7,513 um2  ``routing.rst``, ECO stopped, see there
+10   global route              a8f956e  -2.7 ps    -4.3 ps    +14.9 ps  0         n/a  n/a        ``power_grid.rst``, ``clock_tree.rst``
+11   detailed route            03f50e5  -4.7 ps    -5.1 ps    +2.5 ps   0         0    n/a        ``routing.rst``
+11   ECO, full reroute         03f50e5  -3.4 ps    -5.5 ps    +12.5 ps  0         0    7,564 um2  ``routing.rst``, clock slew missed
+11   ECO, second round         c497df0  +3.8 ps    0          +0.1 ps   0         0    7,575 um2  ``signoff.rst``, SIGNOFF PASS
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
+
+Run 10 was stopped after global routing, once the RTL change of af1966a called for a new pass. Run 11 is that pass, from synthesis to the final database. Its ECO stage ran twice on the same routed database, and each ECO row gives the stage's own report after every net was routed again.

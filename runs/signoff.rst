@@ -1,5 +1,8 @@
-Sign-off of the first full pass
-===============================
+Sign-off
+========
+
+First full pass
+---------------
 
 The final database of run 9 (routed database copied through the ECO stage, ``routing.rst``) and its GDS were first judged by ``signoff`` in four runs side by side, one for each group of checks (``--only timing,layout``, ``logic``, ``decks`` and ``function,project``), and then by a whole run with ``--record`` at ``-j 14`` (about 8 minutes), which wrote ``runs/signoff.csv``. The whole run passed 23 checks, found the same failures as the group runs, and failed ``record`` only because its pending row then had nothing under it. With that row removed, a second whole run gave:
 
@@ -47,3 +50,68 @@ Figures of the timing and layout run: setup slack -3.6 ps (SS, func), hold slack
 The setup and slew misses and the missing port buffers are the work of the ECO stage that stopped. The hold misses are on the scan ports, whose functional budgets the flow read only from the ECO stage on. The IR drop and the M6 width markers point at the power grid. The ``rtl`` failure sits in the stage 4 magnitude registers, which are fed by the carry-save stage 3 registers, and in 32 bits of stages 7 and 8 that synthesis removed as constant. The equivalence of the final and the synthesized netlists and the bench on both netlists pass, so the difference lies between the RTL and the synthesized netlist in states that the bench does not reach or does not observe. It has not been investigated.
 
 The project's own checks: the scan shift simulation on the final netlist passes on every chain (lengths 763, 764, 763, 763, 763, 764, 763 on ``clk`` and 446 on ``ring_clk``), the floorplan check passes on the final database, and on the routed database, which the final one copies, the stage balance script passes with stages 3 to 11 at 82.8% to 95.0%, the routing-layer check passes, the SLVT share is 11.4%, and the clock report fails on insertion (390.3 ps) and skew (96.0 ps) as ``clock_tree.rst`` describes.
+
+The rtl check
+-------------
+
+A constant-input analysis of the RTL (Yosys after ``proc``, flattening and constant folding, without ``opt_dff``) found 137 flop bits whose input is a constant, all of which synthesis removed. The 113 of value 0, among them 48 ``st03_kernel_carry`` bits, did not disturb the check. The 24 of value 1 did, since their RTL copies start free in the comparison while the netlist holds a constant:
+
+============================================  ===================================================================
+Constant-1 flops removed by synthesis          What the check then reported
+============================================  ===================================================================
+``st03_kernel_sum`` bit 16 of all 16 kernels,   bits 1 to 15 of all 16 ``st04_magnitude`` words (240 bits), whose
+and bit 15 of kernel 2 (the constant row of    sign decision they set; bit 0 never differed
+the gradient bank)
+``shadow_along_offset`` and                    ``gen_st07[0].u_along/u_across.offset[12,20,21]`` only in the RTL,
+``shadow_across_offset`` bits 12, 20 and 21    and 32 unmatched bits of ``st07_*_sum``, ``st07_*_carry`` and
+(sign constant plus a count of at most 255)    ``st08_*_filter``
+============================================  ===================================================================
+
+Commit af1966a registers the stage 3 responses and the stage 7 filter sum and carry bit by bit and assigns every bit that the 3:2 trees fix, and shadows only the 8-bit count of negated digits beside the sign constant. After it, no flop with a constant input of 1 remains, and 43 of value 0 do. Synthesis gave 44,040 cells against 44,009, with the same 5,793 flops. On the scan-stitched database of that RTL, ``signoff run --only rtl`` gave:
+
+.. code-block:: text
+
+   registers pass: 5854 of 5862 registers' next states proved equal to the RTL
+   random pass: 0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 8 of 18656 compare points rest on 20000 random cycles (u_datapath.st05_strongest[15], u_datapath.st05_strongest[31], u_datapath.shadow_half[15] and 5 more)
+
+and ``--only equiv``, ``bench`` (all eleven runs), ``coverage`` (98.9% of lines, 98.6% of branches), ``gatesim`` and ``mutants`` (27 of 30, 19 of 20 in control logic) passed on it.
+
+Second full pass
+----------------
+
+Run 11 rebuilt the design from the RTL of af1966a with the second power grid, buffered input ports and the scan ports' budgets from placement on, and its ECO stage ran twice (``routing.rst``). A whole ``signoff run --record`` at ``-j 14`` on the final database of the first ECO round gave 23 passes, setup -3.4 ps on 2 endpoints, and a typical-corner clock slew of 97.9 ps on 25 pins (limit 60 ps). On the final database of the second round:
+
+.. code-block:: text
+
+   PASS  slack        42 of 43 items passed, 192 s
+   PASS  clocks       16 of 16 items passed, 309 s
+   PASS  rtl          7 of 7 items passed, 318 s
+   PASS  routing      6 of 6 items passed, 350 s
+   SIGNOFF FAIL shp (not signed off): 24 passed; failed: ir, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each of the four failures was only its pending row, which had nothing left under it, and the rows were removed. The run after that is the one the README reports:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 175 s
+   PASS  slack        42 of 42 items passed, 177 s
+   PASS  clocks       16 of 16 items passed, 288 s
+   PASS  drc          3 of 3 items passed, 374 s
+   PASS  routing      6 of 6 items passed, 377 s
+   PASS  ir           2 of 2 items passed, 385 s
+   PASS  rtl          7 of 7 items passed, 406 s
+   SIGNOFF PASS shp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of that run: setup slack +3.8 ps (SS, func), hold slack +0.13 ps (FF), static drop 1.05% on VDD and 1.04% on VSS (``power_grid.rst``), power 67.2 mW, clock latency 303.5 ps and skew 93.2 ps as ``signoff`` measures them, clock slew 56.3 ps, port skew 41.6 ps, 54,484 placed cells of 7,574.6 um2, utilization 58.4%, wire 340,110 um, 0 DRC markers of 258 rules.
+
+The fast-corner hold margin of 0.13 ps is thin. The 33 clock leaves that the second ECO round split were not timed before its reroute, and a later repair should restore a hold margin of some picoseconds.
+
+The project's own checks on the same database: the scan shift simulation passes on every chain (763, 764, 763, 763, 763, 764, 763 on ``clk`` and 446 on ``ring_clk``), the stage balance script passes for stages 3 to 11, the floorplan and routing-layer checks pass, the SLVT share is 11.5%, and the four-state simulation passes. The clock report fails:
+
+.. code-block:: text
+
+   clock_report: clk      insertion  360.7 ps (limit 350) FAIL, at u_datapath.st03_maximum[5]$_DFF_P_/CLK
+   clock_report: clk      skew        99.8 ps (limit 80) FAIL, 5345 flops from 260.9 ps at u_datapath.st05_pair_sum[53]$_DFF_P_/CLK to 360.7 ps at u_datapath.st03_maximum[5]$_DFF_P_/CLK
+   clock_report: ring_clk insertion  233.9 ps (limit 350) pass, at u_ring.gen_gain[7].along_value[6]$_DFF_P_/CLK
+   clock_report: ring_clk skew        45.4 ps (limit 80) pass, 448 flops from 188.4 ps at u_ring.overshoot[6]$_DFF_P_/CLK to 233.9 ps at u_ring.gen_gain[7].along_value[6]$_DFF_P_/CLK
