@@ -21,7 +21,7 @@ Closed:
 - `rtl`: the final netlist matches the RTL register by register (5,854 proved, 8 on random runs), after flops with a constant input of 1 left the RTL ([runs/signoff.rst](runs/signoff.rst)).
 - Hand-off views written from the final database: abstract LEF with the supply pins on M9, netlist, SPEF, SDC for both modes and a Liberty model per corner, each corner in a session of its own.
 - The project's own checks on the final database: scan shift through all eight chains on the final netlist, stage balance (83.7% to 92.2%), floorplan and routing layers, SLVT share (11.5%), and the four-state reset simulation.
-- CI (`make ci`) passes at commit 03f50e5 in 678 s on this machine.
+- CI (`make ci`) passes at commit 2caaf12 in 572 s on this machine, in an empty build folder.
 
 Open:
 
@@ -90,6 +90,8 @@ The RTL is frozen from this landing on. A later RTL change needs a reason from a
 | Die, 2.16 um margin | 246.672 x 138.240 um (34,100.0 um2) |
 
 The derivation is in the floorplan section of the specification.
+
+One RTL change followed the freeze. Commit af1966a gives the constant bits of the stage 3 responses and the stage 7 filter sums no flop, because the sign-off `rtl` check reported 272 registers whose next state differed from the RTL where synthesis had removed flops with a constant input of 1 ([runs/signoff.rst](runs/signoff.rst)). Synthesis then gave 44,040 cells against 44,009, with the same flip-flops, and the outline above stands.
 
 ## Repository
 
