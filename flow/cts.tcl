@@ -179,9 +179,11 @@ repair_clock_nets
 # Split the wide leaf nets
 # Sink clustering gathers a few stray registers from up to 100 um apart
 # under one leaf buffer, whose wire then took 80 ps and set the insertion
-# delay. The registers farthest from the rest move, in groups within half
-# the span limit, to copies of the leaf buffer on the same input net, each
-# placed at its group's centre.
+# delay, and the gated trees' lower nets reached 115 um (33 of them were
+# split after routing in run 11, untimed). Every tree net whose loads are
+# registers alone is treated here: the registers farthest from the rest
+# move, in groups within half the span limit, to copies of the net's buffer
+# on the same input net, each placed at its group's centre.
 set leaf_span_um 30.0
 proc sink_span {iterms} {
   set xs {}
@@ -208,19 +210,24 @@ set leaf_limit [expr {round($leaf_span_um * $dbu)}]
 set split_nets 0
 set leaf_copies 0
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
+  if {![string match clknet_* [$net getName]]} {
     continue
   }
   set sinks {}
   set driver ""
+  set registers_only 1
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } elseif {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      set registers_only 0
     } else {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2 || [sink_span $sinks] <= $leaf_limit} {
+  if {$driver eq "" || !$registers_only || ![string match BUF* [[$driver getMaster] getName]]
+      || [llength $sinks] < 2 || [sink_span $sinks] <= $leaf_limit} {
     continue
   }
   incr split_nets
@@ -260,7 +267,7 @@ foreach net [$block getNets] {
       }
     }
 
-    # Drive the group from a copy of the leaf buffer
+    # Drive the group from a copy of the net's buffer
     incr part
     set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_part$part"]
     set copy_net [odb::dbNet_create $block "[$net getName]_part$part"]
@@ -279,7 +286,7 @@ foreach net [$block getNets] {
     place_at_centre $driver $sinks
   }
 }
-report_line "split $split_nets leaf nets wider than $leaf_span_um um with $leaf_copies more leaf buffers"
+report_line "split $split_nets register nets wider than $leaf_span_um um with $leaf_copies more buffers"
 detailed_placement
 
 
@@ -290,23 +297,35 @@ read_sdc $func_scan_sdc
 estimate_parasitics -placement
 
 # Collect the ungated tree nets
-# The SRAMs and the late leaves below are hung on these.
-set ungated {}
-set queue [list [$block findNet clk_root]]
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  lappend ungated $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend queue $output
+# The SRAMs and the register groups below are hung on these. Nets that
+# drive an SRAM are left out, so that no group is hung on an SRAM's tap.
+proc ungated_nets {} {
+  global block
+  set found {}
+  set queue [list [$block findNet clk_root]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set macro 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set macro 1
+      }
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       }
     }
+    if {!$macro} {
+      lappend found $net
+    }
   }
+  return $found
 }
+set ungated [ungated_nets]
 report_line "[llength $ungated] ungated clk tree nets"
 
 # Tap a load onto the tree through a buffer of its own
@@ -314,12 +333,15 @@ report_line "[llength $ungated] ungated clk tree nets"
 # drives the long wire itself. Placed at the load, its wire loaded the
 # tapped net and slowed every register below it (104 ps of skew). The four
 # nets whose driver arrival plus the buffer's delay is nearest the target
-# are tried in turn, and the measured best is kept.
+# are tried in turn, and the measured best is kept. When it lands more than
+# 5 ps off, four more nets are tried with the prediction corrected by that
+# error (the SRAM taps landed 5 to 16 ps late with a single round, since the
+# SRAM clock pin slows its buffer). The kept error is left in tap_error.
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set tap_delay_ps 35.0
 set tap_reach_um 60.0
 proc tap_tree {name load measure_pin target skip_net {offset 0.0}} {
-  global block tap_master tap_delay_ps tap_reach_um ungated dbu
+  global block tap_master tap_delay_ps tap_reach_um ungated dbu tap_error
   set buffer [odb::dbInst_create $block $tap_master $name]
   set buffer_net [odb::dbNet_create $block ${name}_net]
   $buffer_net setSigType CLOCK
@@ -348,121 +370,84 @@ proc tap_tree {name load measure_pin target skip_net {offset 0.0}} {
       }
     }
     if {[llength $driver_pin] == 1 && $tap ne "" && $distance <= $tap_reach_um} {
-      set predicted [expr {[clock_arrival $driver_pin] + $tap_delay_ps + $offset}]
-      lappend candidates [list [expr {abs($predicted - $target)}] $net $distance $tap]
+      lappend candidates [list [expr {[clock_arrival $driver_pin] + $tap_delay_ps + $offset}] $net $distance $tap]
     }
   }
+  set correction 0.0
   if {[llength $candidates] == 0} {
+    $load disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
     error "cts: no ungated tree net within $tap_reach_um um of $name"
   }
 
   set best ""
   set best_error 1e9
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
-    lassign $candidate predicted_error net distance tap
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
+  set tried {}
+  for {set round 0} {$round < 2} {incr round} {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate predicted net distance tap
+      if {[lsearch -exact $tried $net] < 0} {
+        lappend ranked [list [expr {abs($predicted + $correction - $target)}] $net $distance $tap]
+      }
     }
-    $input connect $net
-    $buffer setLocation {*}$tap
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set error [expr {[clock_arrival [get_pins $measure_pin]] - $target}]
-    if {abs($error) < abs($best_error)} {
-      set best $net
-      set best_error $error
-      set best_distance $distance
-      set best_tap $tap
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+      lassign $candidate predicted_error net distance tap
+      lappend tried $net
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      $buffer setLocation {*}$tap
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set error [expr {[clock_arrival [get_pins $measure_pin]] - $target}]
+      if {abs($error) < abs($best_error)} {
+        set best $net
+        set best_error $error
+        set best_distance $distance
+        set best_tap $tap
+      }
     }
+    if {abs($best_error) <= 5.0} {
+      break
+    }
+    set correction [expr {$correction + $best_error}]
   }
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $best
   $buffer setLocation {*}$best_tap
+  set tap_error $best_error
   return [format "on %s, %.1f um away, %+.1f ps from the target" [$best getName] $best_distance $best_error]
 }
 
-# Tap each SRAM about 40 ps early
-set sram_lead_ps 40.0
-foreach inst $parked {
-  set cell [get_cells [$inst getName]]
-  set inputs [get_pins -of_objects $cell -filter "direction == input && !is_register_clock"]
-  set sum 0.0
-  set count 0
-  foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
-    if {[string match fakeram* [get_property $start ref_name]]} {
-      continue
+# Remove tree buffers left driving nothing, up the tree
+proc prune_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
     }
-    set pin [get_pins -quiet -of_objects $start -filter "is_register_clock"]
-    if {[llength $pin] == 1} {
-      set sum [expr {$sum + [clock_arrival $pin]}]
-      incr count
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
     }
+    set parent [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $parent
   }
-  if {$count == 0} {
-    error "cts: no register drives [$inst getName]"
-  }
-  set target [expr {$sum / $count - $sram_lead_ps}]
-  set index [lsearch $parked $inst]
-  set result [tap_tree sram_clock_buffer_$index [$inst findITerm clk] "[$inst getName]/clk" $target ""]
-  report_line "[$inst getName] clock through its own buffer $result"
 }
 
-# Tap the late leaves earlier
-# A few ungated registers far from the rest of their tree, such as the
-# row counter beside the output stage, ended 60 to 100 ps after the mean.
-# Each leaf buffer whose latest register is more than 20 ps after the mean
-# gets a buffer of its own ahead of it on an earlier tree net, aimed at the
-# mean plus 5 ps.
-set late_margin_ps 20.0
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -cells -clock clk] -filter "is_register_clock"] {
-  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals [clock_arrival $pin]
-  }
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set late_leaves 0
-foreach net $ungated {
-  set driver ""
-  set latest ""
-  set latest_arrival -1e9
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    set sink [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {[llength $sink] != 1 || ![get_property $sink is_register_clock]} {
-      set leaf 0
-      break
-    }
-    set arrival [clock_arrival $sink]
-    if {$arrival > $latest_arrival} {
-      set latest_arrival $arrival
-      set latest [get_full_name $sink]
-    }
-  }
-  if {!$leaf || $driver eq "" || $latest_arrival <= $mean_arrival + $late_margin_ps} {
-    continue
-  }
-  set input [$driver findITerm A]
-  set parent [$input getNet]
-  set offset [expr {$latest_arrival - [clock_arrival [get_pins "[$driver getName]/A"]]}]
-  $input disconnect
-  set result [tap_tree late_leaf_buffer_$late_leaves $input $latest [expr {$mean_arrival + 5.0}] $net $offset]
-  report_line [format "leaf %s (latest %.1f ps, mean %.1f ps) moved off %s through its own buffer %s" \
-    [$net getName] $latest_arrival $mean_arrival [$parent getName] $result]
-  incr late_leaves
-}
-report_line "$late_leaves late leaves tapped earlier"
-
-# Tap the late clock gates earlier
-# The tree builder pads the short gated branches with delay buffers ahead
-# of their gates, and overshot some by 40 ps and more. Each gate whose
-# latest register is more than 20 ps after the mean is moved the same way.
+# The registers below a clock gate, through its tree's buffers
 proc gated_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -484,41 +469,184 @@ proc gated_registers {net} {
   }
   return $found
 }
-set late_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [get_pins "[$inst getName]/CLK"]
-  if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] clk] < 0} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  set parent [[$inst findITerm CLK] getNet]
-  if {$gated eq "NULL" || $parent eq "NULL"} {
-    continue
-  }
-  set latest ""
-  set latest_arrival -1e9
-  foreach pin [gated_registers $gated] {
-    set arrival [clock_arrival $pin]
-    if {$arrival > $latest_arrival} {
-      set latest_arrival $arrival
-      set latest [get_full_name $pin]
+
+# The clk register groups that can move as a whole
+# Each is {name handle own_net registers}: a clock gate, moved by its clock
+# input, or an ungated leaf net, moved by its buffer's input.
+proc register_groups {} {
+  global block
+  set groups {}
+  foreach net [ungated_nets] {
+    set driver ""
+    set leaf 1
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1 || ![get_property $pin is_register_clock]} {
+        set leaf 0
+        break
+      }
+      lappend pins $pin
+    }
+    if {$leaf && $driver ne "" && [llength $pins] > 0 && [string match BUF* [[$driver getMaster] getName]]
+        && [$net getName] ne "clk_root"} {
+      lappend groups [list [$net getName] [$driver findITerm A] $net $pins]
     }
   }
-  if {$latest eq "" || $latest_arrival <= $mean_arrival + $late_margin_ps} {
-    continue
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins "[$inst getName]/CLK"]
+    if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] clk] < 0} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set pins [gated_registers $gated]
+    if {[llength $pins] > 0} {
+      lappend groups [list [$inst getName] [$inst findITerm CLK] "" $pins]
+    }
   }
-  set input [$inst findITerm CLK]
-  set offset [expr {$latest_arrival - [clock_arrival $clock_pin]}]
-  $input disconnect
-  set result [tap_tree late_gate_buffer_$late_gates $input $latest [expr {$mean_arrival + 5.0}] $parent $offset]
-  report_line [format "gate %s (latest %.1f ps, mean %.1f ps) moved off %s through its own buffer %s" \
-    [$inst getName] $latest_arrival $mean_arrival [$parent getName] $result]
-  incr late_gates
+  return $groups
 }
-report_line "$late_gates late clock gates tapped earlier"
+
+# Balance the register groups into a window
+# In run 11 the tree came out 83.7 ps wide (268.4 to 352.1 ps) after moving
+# only the groups more than 20 ps after the mean, and routing widened it by
+# 7.5 ps at the early end and 8.6 ps at the late end, to 99.8 ps. Every
+# group is now brought inside a window that leaves 15 ps under the insertion
+# limit and 20 ps under the skew limit of the requirements' clock
+# distribution target. A group outside it moves to the tree net that brings
+# it 10 ps inside the window (or centres it when it is wider than the window),
+# and the move stands when it lands the group inside the window or nearer
+# its aim.
+set insertion_limit_ps 350.0
+set skew_limit_ps 80.0
+set window_high_ps [expr {$insertion_limit_ps - 15.0}]
+set window_low_ps [expr {$window_high_ps - ($skew_limit_ps - 20.0)}]
+set window_inset_ps 10.0
+set balance_moves 0
+proc balance_pass {pass} {
+  global ungated window_high_ps window_low_ps window_inset_ps balance_moves
+  set outside 0
+  set moved 0
+  foreach group [register_groups] {
+    lassign $group name handle own_net pins
+    set low 1e9
+    set high -1e9
+    foreach pin $pins {
+      set arrival [clock_arrival $pin]
+      if {$arrival < $low} {
+        set low $arrival
+        set low_pin [get_full_name $pin]
+      }
+      if {$arrival > $high} {
+        set high $arrival
+        set high_pin [get_full_name $pin]
+      }
+    }
+    set shift_low [expr {$window_low_ps - $low}]
+    set shift_high [expr {$window_high_ps - $high}]
+    if {$shift_low <= 0.0 && $shift_high >= 0.0} {
+      continue
+    }
+    incr outside
+    set room [expr {$shift_high - $shift_low}]
+    if {$room < 0.0} {
+      set shift [expr {($shift_low + $shift_high) / 2.0}]
+    } elseif {$shift_high < 0.0} {
+      set shift [expr {$shift_high - min($window_inset_ps, $room / 2.0)}]
+    } else {
+      set shift [expr {$shift_low + min($window_inset_ps, $room / 2.0)}]
+    }
+    if {$shift < 0.0} {
+      set measure $high_pin
+      set target [expr {$high + $shift}]
+    } else {
+      set measure $low_pin
+      set target [expr {$low + $shift}]
+    }
+    set handle_pin [get_pins "[[$handle getInst] getName]/[[$handle getMTerm] getName]"]
+    set offset [expr {[clock_arrival [get_pins $measure]] - [clock_arrival $handle_pin]}]
+    set parent [$handle getNet]
+    set parent_name [$parent getName]
+    set before_error [expr {-$shift}]
+    set ungated [ungated_nets]
+    $handle disconnect
+    set buffer_name balance_buffer_$balance_moves
+    incr balance_moves
+    if {[catch {tap_tree $buffer_name $handle $measure $target $own_net $offset} result]} {
+      $handle connect $parent
+      report_line [format "pass %d: %s (%.1f to %.1f ps) not moved: %s" $pass $name $low $high $result]
+      continue
+    }
+    global tap_error block
+    set landed_low [expr {$low + $shift + $tap_error}]
+    set landed_high [expr {$high + $shift + $tap_error}]
+    set inside [expr {$landed_low >= $window_low_ps && $landed_high <= $window_high_ps}]
+    if {!$inside && abs($tap_error) >= abs($before_error)} {
+      set buffer [$block findInst $buffer_name]
+      set buffer_net [[$buffer findITerm Y] getNet]
+      $handle disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      $handle connect $parent
+      report_line [format "pass %d: %s (%.1f to %.1f ps) not moved, the best tap %s" $pass $name $low $high $result]
+      continue
+    }
+    prune_unloaded $parent
+    set ungated [ungated_nets]
+    report_line [format "pass %d: %s (%.1f to %.1f ps, aim %+.1f ps) moved off %s through its own buffer %s" \
+      $pass $name $low $high $shift $parent_name $result]
+    incr moved
+  }
+  estimate_parasitics -placement
+  report_line "pass $pass: $outside groups outside $window_low_ps to $window_high_ps ps, $moved moved"
+  return $outside
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[balance_pass $pass] == 0} {
+    break
+  }
+}
+
+# Tap each SRAM about 40 ps early
+set sram_lead_ps 40.0
+set ungated [ungated_nets]
+foreach inst $parked {
+  set cell [get_cells [$inst getName]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && !is_register_clock"]
+  set sum 0.0
+  set count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
+    if {[string match fakeram* [get_property $start ref_name]]} {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects $start -filter "is_register_clock"]
+    if {[llength $pin] == 1} {
+      set sum [expr {$sum + [clock_arrival $pin]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no register drives [$inst getName]"
+  }
+  set target [expr {$sum / $count - $sram_lead_ps}]
+  set index [lsearch $parked $inst]
+  set result [tap_tree sram_clock_buffer_$index [$inst findITerm clk] "[$inst getName]/clk" $target ""]
+  set ungated [ungated_nets]
+  report_line "[$inst getName] clock through its own buffer $result"
+}
+
+# One more pass for the load that the SRAM taps added
+balance_pass 4
 detailed_placement
 estimate_parasitics -placement
 
@@ -552,7 +680,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $start_names $name]} {
-    if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|late_leaf_buffer|late_gate_buffer|.*_root_buffer|.*_copy[0-9]+$|.*_part[0-9]+$)} $name]} {
+    if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|balance_buffer|.*_root_buffer|.*_copy[0-9]+$|.*_part[0-9]+$)} $name]} {
       dict incr added clock
     } elseif {[string match hold* $name]} {
       dict incr added hold

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 
 # Repair on the routed parasitics
 remove_fillers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 global_route -start_incremental
 repair_design
 # The margin covers the change of parasitics when every net is routed again,
@@ -90,10 +90,12 @@ foreach inst [$block getInsts] {
 report_line "repair added $added cells and changed $changed"
 
 # Split wide clock leaves
-# The tree stage splits only the tree builder's leaf nets, so a gated tree
-# whose upper net drives registers directly kept a leaf 47 um wide across an
-# SRAM, with 98 ps of clock slew at the typical corner. The registers farthest
-# from the rest move to a copy of the leaf's buffer on the same input net.
+# The tree stage splits every tree net of registers alone wider than 30 um.
+# This catches any that repair and legalization have widened since: in run
+# 11, when the tree stage split only the tree builder's leaf nets, a gated
+# tree's net 47 um wide across an SRAM had 98 ps of clock slew at the typical
+# corner. The registers farthest from the rest move to a copy of the net's
+# buffer on the same input net.
 set leaf_limit [expr {round(30.0 * [$block getDefUnits])}]
 proc sink_span {iterms} {
   set xs {}

@@ -12,7 +12,7 @@ set start_count [llength [$block getInsts]]
 
 # Set routing layers
 # M1 serves only pin access, and M8 and M9 belong to the power mesh.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Route globally

@@ -7,7 +7,7 @@ read_constraints
 open_report route
 
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # Route in detail
 set drc_report $build_dir/route/drc.rpt

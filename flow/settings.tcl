@@ -124,4 +124,9 @@ set stage_balance_judged {3 11}
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M7
+# Clock nets keep off M2 and M3, whose resistance is 1.9 to 2.4 times M5's.
+# The clk trunk of run 11 ran 66 um on M2, and on the same tree the global
+# route's parasitics gave 362.3 ps of insertion and 69.7 ps of skew with
+# clocks on M4 to M7, against 409.0 ps and 89.3 ps on M2 to M7.
+set min_clock_routing_layer M4
 set supply_pin_layer M9

@@ -21,7 +21,7 @@ proc kind_of {inst} {
   if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
     return ""
   }
-  if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|late_leaf_buffer|late_gate_buffer|.*_root_buffer)} $name] || [string match ICG* $master]} {
+  if {[regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|balance_buffer|.*_root_buffer)} $name] || [string match ICG* $master]} {
     return clock
   }
   if {[regexp {^(SDF|DFF)} $master]} {
