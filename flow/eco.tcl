@@ -29,12 +29,43 @@ set capacitance_violations [sta::max_capacitance_violation_count]
 report_line [format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $setup_slack $hold_slack $slew_violations $capacitance_violations]
 
+# Clock nets with slow sinks
+# Sign-off limits the slew at every register clock pin to 60 ps at the
+# typical corner. Routed wire sets most of it, so the slow corner read 2 to
+# 3.5 ps above the typical corner on run 12's final database, where one
+# packing-register net of 18 sinks and 88 um of wire reached 61.1 ps. A net
+# whose sink exceeds 55 ps at the slow corner is split below.
+set clock_slew_limit_ps 55.0
+set slow_clock_nets [dict create]
+foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "is_register_clock"] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_slew_limit_ps} {
+    # Keyed by the name without the database's escapes
+    set net [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]]
+    if {![dict exists $slow_clock_nets $net] || [dict get $slow_clock_nets $net] < $slew} {
+      dict set slow_clock_nets $net $slew
+    }
+  }
+}
+dict for {net slew} $slow_clock_nets {
+  report_line [format "clock net %s: sink slew %.1f ps at the slow corner (limit here %.0f ps)" $net $slew $clock_slew_limit_ps]
+}
+
 # Copy the database through when nothing fails
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $capacitance_violations == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $capacitance_violations == 0
+    && [dict size $slow_clock_nets] == 0} {
   report_line "nothing to fix, routed database copied through unchanged"
   close $report
   file copy -force $route_db $build_dir/eco/$design_name.odb
   file copy -force $build_dir/route/$design_name.def $build_dir/eco/$design_name.def
+  # A copy keeps the routed files' dates, older than this stage's input
+  # stamp, and make then ran the stage again before every later step.
+  foreach copied [list $build_dir/eco/$design_name.odb $build_dir/eco/$design_name.def] {
+    file mtime $copied [clock seconds]
+  }
   puts "eco: wrote $build_dir/eco/$design_name.odb"
   exit 0
 }
@@ -95,7 +126,8 @@ report_line "repair added $added cells and changed $changed"
 # 11, when the tree stage split only the tree builder's leaf nets, a gated
 # tree's net 47 um wide across an SRAM had 98 ps of clock slew at the typical
 # corner. The registers farthest from the rest move to a copy of the net's
-# buffer on the same input net.
+# buffer on the same input net. Nets with a sink over the slew limit above
+# are split the same way, whatever their span.
 set leaf_limit [expr {round(30.0 * [$block getDefUnits])}]
 proc sink_span {iterms} {
   set xs {}
@@ -136,8 +168,8 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || $buffered || ![string match BUF* [[$driver getMaster] getName]]
-      || [llength $sinks] < 2 || [sink_span $sinks] <= $leaf_limit} {
+  if {$driver eq "" || $buffered || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2
+      || ([sink_span $sinks] <= $leaf_limit && ![dict exists $slow_clock_nets [string map {\\ ""} [$net getName]]])} {
     continue
   }
   set sorted [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
@@ -174,7 +206,7 @@ if {$split_nets > 0} {
     $inst setPlacementStatus PLACED
   }
 }
-report_line "split $split_nets clock leaves wider than 30 um"
+report_line "split $split_nets clock leaves wider than 30 um or with slow sinks"
 global_route -end_incremental
 
 # Reroute every signal net along its guides
