@@ -80,45 +80,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 global_route -start_incremental
-repair_design
-# The margin covers the change of parasitics when every net is routed again,
-# which cost 3.4 to 4.7 ps of setup slack on the repaired paths.
-# New nets made by buffering stopped the resizer with RSZ-0074 (a net whose
-# global route did not reach its pins), so setup is repaired by sizing alone.
-set eco_setup_margin_ps 10
-repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin_ps
-set_dont_use [get_lib_cells HB*]
-
-# Legalize new and resized cells only
-# Unchanged cells are locked so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Count the changes
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
-  }
-}
-report_line "repair added $added cells and changed $changed"
 
 # Split wide clock leaves
 # The tree stage splits every tree net of registers alone wider than 30 um.
@@ -127,7 +88,11 @@ report_line "repair added $added cells and changed $changed"
 # tree's net 47 um wide across an SRAM had 98 ps of clock slew at the typical
 # corner. The registers farthest from the rest move to a copy of the net's
 # buffer on the same input net. Nets with a sink over the slew limit above
-# are split the same way, whatever their span.
+# are split the same way, whatever their span. The splits come before the
+# repair, so that hold is repaired on the changed clocks: split after it in
+# run 12, the packing net's registers were clocked earlier than the repair
+# had seen, and a shift path from one of them missed hold at the fast corner
+# by 0.07 ps after the reroute.
 set leaf_limit [expr {round(30.0 * [$block getDefUnits])}]
 proc sink_span {iterms} {
   set xs {}
@@ -207,6 +172,51 @@ if {$split_nets > 0} {
   }
 }
 report_line "split $split_nets clock leaves wider than 30 um or with slow sinks"
+
+# Repair
+# Nets made or changed since the extraction are timed without their new
+# wire: a split net's copy as if its wire were nil and the net it left with
+# its old wire. The hold margin covers that error.
+repair_design
+# The margin covers the change of parasitics when every net is routed again,
+# which cost 3.4 to 4.7 ps of setup slack on the repaired paths.
+# New nets made by buffering stopped the resizer with RSZ-0074 (a net whose
+# global route did not reach its pins), so setup is repaired by sizing alone.
+set eco_setup_margin_ps 10
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells HB*]
+
+# Legalize new and resized cells only
+# Unchanged cells are locked so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count the changes
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+report_line "repair added $added cells and changed $changed"
+
 global_route -end_incremental
 
 # Reroute every signal net along its guides
