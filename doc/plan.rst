@@ -330,6 +330,6 @@ The SRAMs stand in one row flush with the north core edge, from the west edge ea
 
 The stream inputs are on the west edge below y = 50 um, under the SRAM row, because the west macro's obstruction covers the edge above it. ``clk`` is the southmost west pin with ``rst_n`` next to it. The outputs are on the east edge, south half, and the ring and scan ports on the north edge, east of the SRAM row.
 
-The ``clk`` root is a BUFx16f buffer at the pin in the southwest corner, and the tree builder's upper levels form the trunk from there to the datapath strip and the channels. Those root nets are routed at minimum width with double spacing, because a double width (0.064 um) is not in the width table of M6 and M7. A trunk of two hand-placed buffers to the centre of the sinks was tried and added 20 ps of insertion, so it was dropped. Each stage clock gate that clocks more than 128 flip-flops is split by x into copies of at most 128, each placed at the centre of its flip-flops, so that no gated branch runs back across the strip. Every SRAM clock pin (25 fF) has its own buffer beside it, fed from the ungated tree net that clocks the SRAM about 40 ps ahead of the mean arrival at the registers that drive its inputs, to ease their 50 ps input hold. ``ring_clk`` has its root buffer at its north pin and a tree of its own.
+The ``clk`` root is a BUFx16f buffer at the pin in the southwest corner, and the tree builder's upper levels form the trunk from there to the datapath strip and the channels. The tree builder gives the top nets of each of its 97 trees a rule of minimum width at double spacing (207 nets in the final DEF of run 11), not a double width, because 0.064 um is not in the width table of M6 and M7. Clock nets are routed on M4 to M7 only, since M2 and M3 have 1.9 to 2.4 times M5's resistance and the run 11 trunk ran 66 um on M2. A trunk of two hand-placed buffers to the centre of the sinks was tried and added 20 ps of insertion, so it was dropped. Each stage clock gate that clocks more than 128 flip-flops is split by x into copies of at most 128, each placed at the centre of its flip-flops, so that no gated branch runs back across the strip. Every tree net whose loads are registers alone and that spans more than 30 um is split among copies of its buffer. Each clock gate's registers and each ungated leaf's registers are then moved as a group, through a buffer of their own on another ungated tree net, until every group lies between 275 and 335 ps at the stage's estimate, which leaves 15 ps under the insertion limit and 20 ps under the skew limit for routing. Every SRAM clock pin (25 fF) has its own buffer beside it, fed from the ungated tree net that clocks the SRAM about 40 ps ahead of the mean arrival at the registers that drive its inputs, to ease their 50 ps input hold. ``ring_clk`` has its root buffer at its north pin and a tree of its own.
 
 Insertion delay is at most 350 ps over every sink, and skew at most 80 ps over each clock's flip-flops. Both are read at the slow corner with the 5% late derate on every arrival, so they are the figures that timing uses. Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6 and over the SRAMs, and a mesh on M8 and M9 with the supply pins on M9, sized for 3% static drop at the slow corner with 2 mW for each SRAM.

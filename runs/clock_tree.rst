@@ -99,3 +99,65 @@ On the final database of run 11, after the ECO stage, ``scripts/clock_report.tcl
    clock_report: ring_clk skew        45.4 ps (limit 80) pass, 448 flops from 188.4 ps at u_ring.overshoot[6]$_DFF_P_/CLK to 233.9 ps at u_ring.gen_gain[7].along_value[6]$_DFF_P_/CLK
 
 Routing and the ECO stage added 8.6 ps to the latest sink and 16 ps to the skew over the stage's estimate, and the SRAMs are clocked 21 to 57 ps before the mean of their launching registers (first ECO round). The leaf splits of the ECO stage run after the tree is balanced, so the tree stage should split every register-driving clock net itself, and the next step is still to build the upper levels by script so that the ungated clusters do not set the insertion delay.
+
+Window balancing and upper-layer clock routing
+----------------------------------------------
+
+Run 12 (commit 7b4412b) changed the tree stage in three ways, each tried first on the placed database of run 11 with the stage stopped before timing repair (4 threads):
+
+- Every tree net whose loads are registers alone and that spans more than 30 um is split in the tree stage (39 nets with 49 more buffers), not only the tree builder's leaf nets (14 in run 11). In run 11 the ECO stage had split 33 such nets after the tree was balanced.
+- Each clock gate's registers and each ungated leaf's registers form a group. A group outside a window of 275 to 335 ps moves, through a buffer of its own, to the ungated tree net that brings it 10 ps inside, in passes until no group is outside, before and after the SRAM taps. The window leaves 15 ps under the insertion limit and 20 ps under the skew limit, since routing widened run 11's tree by 8.6 ps at the late end and 7.5 ps at the early end. A move stands when the group lands inside the window or nearer its aim, and buffers left without load are removed.
+- A tap that lands more than 5 ps off tries four more nets with its error folded into the prediction. The SRAM taps had landed 5 to 16 ps late.
+
+=====================================================  =========  ==========  ================
+Tree stage on run 11's placed database                 insertion  flop skew   SRAM offsets
+=====================================================  =========  ==========  ================
+run 11 as routed (late groups past mean + 20 ps)       352.1 ps   83.7 ps     -42.6 to -8.2
+window balancing, one round, kept if nearer the aim    336.5 ps   59.3 ps     -36.2 to -23.5
+as above, without -balance_levels                      same       same        stopped early
+as above, -delay_buffer_derate 0.0                     same       same        stopped early
+window balancing, second round of taps (kept)          337.5 ps   60.3 ps     -47.5 to -28.5
+=====================================================  =========  ==========  ================
+
+Without ``-balance_levels``, and with a delay-buffer derate of 0, the stage's log was the same as the row above it up to the end of the first balancing pass, when the runs were stopped. The tree builder's options for level balancing and delay buffers changed nothing on this design, as the derates of 0.5 and 0.75 had not before.
+
+The final DEF of run 11 showed why routing had added so much: the clk trunk, from the root buffer to the tree's first branch, ran 66 um on M2 and the rest on M2 and M3, whose resistance is 2.4 and 1.9 times M5's, while the stage estimates clock wires on M5. Global routing of the kept tree (before repair) with its parasitics estimated from the route gave:
+
+=====================================================  =========  ==========  ==========
+Clock routing layers, global route parasitics          clk ins.   clk skew    overflow
+=====================================================  =========  ==========  ==========
+M2 to M7 (as in run 11)                                409.0 ps   89.3 ps     0
+M4 to M7 (kept)                                        362.3 ps   69.7 ps     0
+=====================================================  =========  ==========  ==========
+
+Global-route parasitics read higher than extraction after detailed routing (run 11 went from 352.1 ps at the tree stage to 360.7 ps extracted), so the rows compare the two layer ranges and do not predict the final figures.
+
+Run 12, on the routed database
+------------------------------
+
+Run 12 built the design from an empty build folder with ``make signoff`` at commit 7b4412b. Its tree stage gave the same figures as the trial above (337.5 ps, 60.3 ps, SRAMs 28.5 to 47.5 ps early), and detailed routing ended with 0 markers. The ECO stage found nothing to fix and copied the routed database through. ``scripts/clock_report.tcl`` on that final database:
+
+.. code-block:: text
+
+   clock_report: clk      insertion  315.1 ps (limit 350) pass, at u_datapath.st04_pair_sum[254]$_DFF_P_/CLK
+   clock_report: clk      skew        60.6 ps (limit 80) pass, 5345 flops from 254.6 ps at u_front.u_line_buffer.active_select[1]$_DFFE_PP_/CLK to 315.1 ps at u_datapath.st04_pair_sum[254]$_DFF_P_/CLK
+   clock_report: ring_clk insertion  229.5 ps (limit 350) pass, at u_ring.gen_error_sync[2].u_sync.sync_stage[1]$_DFF_P_/CLK
+   clock_report: ring_clk skew        50.5 ps (limit 80) pass, 448 flops from 179.0 ps at u_ring.gen_coefficient[0].along_value[1]$_DFF_P_/CLK to 229.5 ps at u_ring.gen_error_sync[2].u_sync.sync_stage[1]$_DFF_P_/CLK
+
+The SRAMs were clocked 28.9 to 51.9 ps before the mean of their launching registers. With clocks on M4 to M7 the routed tree came out 22 ps faster than the stage's M5 estimate, where run 11's came out 8.6 ps slower; the trunk from the root buffer now runs on M4 and M5 (82.5 um and 28.8 um for ``clk_root``).
+
+Routing clocks above M3 has a cost at the leaves. ``signoff`` failed that database on clock slew at the typical corner: six packing registers reached 61.1 ps (limit 60), on a net of 18 sinks only 13.7 um wide that was routed with 88 um of wire, 36 um of it on M6 (64.5 ps at the slow corner). A gated net of the line buffer's hold registers reached 57.3 ps. The ECO stage of commit d61e22c splits every register clock net with a sink over 55 ps at the slow corner, and split these two.
+
+The first ECO round split them after its hold repair, and sign-off then failed one shift path from a packing register on the split net, by 0.072 ps at the fast corner, because the repair had seen that register's clock before the split made it earlier. With the splits ahead of the repair (commit 5333ee2), the ECO stage's own report after the reroute gives setup +6.7 ps at SS and hold +9.4 ps at FF, and ``scripts/clock_report.tcl`` on the final database:
+
+.. code-block:: text
+
+   clock_report: clk      insertion  315.4 ps (limit 350) pass, at u_datapath.st04_pair_sum[254]$_DFF_P_/CLK
+   clock_report: clk      skew        61.8 ps (limit 80) pass, 5345 flops from 253.6 ps at u_front.u_line_buffer.active_select[1]$_DFFE_PP_/CLK to 315.4 ps at u_datapath.st04_pair_sum[254]$_DFF_P_/CLK
+   clock_report: ring_clk insertion  229.6 ps (limit 350) pass, at u_ring.gen_error_sync[2].u_sync.sync_stage[0]$_DFF_P_/CLK
+   clock_report: ring_clk skew        51.0 ps (limit 80) pass, 448 flops from 178.6 ps at u_ring.gen_coefficient[0].along_value[1]$_DFF_P_/CLK to 229.6 ps at u_ring.gen_error_sync[2].u_sync.sync_stage[0]$_DFF_P_/CLK
+   clock_report: every clock within its limits
+
+The SRAMs are clocked 28.9 to 51.8 ps before the mean of their launching registers. Both clocks meet their targets, and the two pending items were closed.
+
+Weaknesses that remain: the window gives 34.6 ps of room under the insertion limit and 18.2 ps under the skew limit on this database, but the balancing works on the stage's M5 estimate, which routing on M4 to M7 beat by 22 ps here and which may differ on another placement; the leaf nets routed on M4 to M7 can wander (88 um of wire for a net 13.7 um wide), which the ECO stage meets by splitting; and the line buffer's gated trees keep up to 34 ps of spread inside one group, which moving the group as a whole does not reduce.

@@ -19,8 +19,15 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 11   detailed route            03f50e5  -4.7 ps    -5.1 ps    +2.5 ps   0         0    n/a        ``routing.rst``
 11   ECO, full reroute         03f50e5  -3.4 ps    -5.5 ps    +12.5 ps  0         0    7,564 um2  ``routing.rst``, clock slew missed
 11   ECO, second round         c497df0  +3.8 ps    0          +0.1 ps   0         0    7,575 um2  ``signoff.rst``, SIGNOFF PASS
+12   clock tree                7b4412b  -0.5 ps    -1.4 ps    -10.1 ps  n/a       n/a  n/a        ``clock_tree.rst``, 337.5 ps, 60.3 ps
+12   global route              7b4412b  -5.8 ps    -22.9 ps   +10.8 ps  0         n/a  n/a        ``clock_tree.rst``, clocks on M4 to M7
+12   detailed route            7b4412b  +1.0 ps    0          +1.9 ps   0         0    n/a        ``signoff.rst``, clock slew 61.1 ps
+12   ECO, split after repair   d61e22c  +1.6 ps    0          -0.1 ps   0         0    7,535 um2  ``signoff.rst``, hold -0.07 ps
+12   ECO, split before repair  5333ee2  +6.7 ps    0          +9.4 ps   0         0    7,537 um2  ``signoff.rst``, SIGNOFF PASS
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
 
 Run 10 was stopped after global routing, once the RTL change of af1966a called for a new pass. Run 11 is that pass, from synthesis to the final database. Its ECO stage ran twice on the same routed database, and each ECO row gives the stage's own report after every net was routed again.
+
+Run 12 rebuilt every stage with ``make signoff`` in an empty build folder at 7b4412b. Its ECO stage first copied the routed database through, and ran twice more on it with the changes of d61e22c and 5333ee2; each ECO row gives the stage's own report after every net was routed again.

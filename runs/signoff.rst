@@ -56,16 +56,16 @@ The rtl check
 
 A constant-input analysis of the RTL (Yosys after ``proc``, flattening and constant folding, without ``opt_dff``) found 137 flop bits whose input is a constant, all of which synthesis removed. The 113 of value 0, among them 48 ``st03_kernel_carry`` bits, did not disturb the check. The 24 of value 1 did, since their RTL copies start free in the comparison while the netlist holds a constant:
 
-============================================  ===================================================================
-Constant-1 flops removed by synthesis          What the check then reported
-============================================  ===================================================================
+==============================================  ===================================================================
+Constant-1 flops removed by synthesis            What the check then reported
+==============================================  ===================================================================
 ``st03_kernel_sum`` bit 16 of all 16 kernels,   bits 1 to 15 of all 16 ``st04_magnitude`` words (240 bits), whose
-and bit 15 of kernel 2 (the constant row of    sign decision they set; bit 0 never differed
+and bit 15 of kernel 2 (the constant row of      sign decision they set; bit 0 never differed
 the gradient bank)
-``shadow_along_offset`` and                    ``gen_st07[0].u_along/u_across.offset[12,20,21]`` only in the RTL,
-``shadow_across_offset`` bits 12, 20 and 21    and 32 unmatched bits of ``st07_*_sum``, ``st07_*_carry`` and
-(sign constant plus a count of at most 255)    ``st08_*_filter``
-============================================  ===================================================================
+``shadow_along_offset`` and                      ``gen_st07[0].u_along/u_across.offset[12,20,21]`` only in the RTL,
+``shadow_across_offset`` bits 12, 20 and 21      and 32 unmatched bits of ``st07_*_sum``, ``st07_*_carry`` and
+(sign constant plus a count of at most 255)      ``st08_*_filter``
+==============================================  ===================================================================
 
 Commit af1966a registers the stage 3 responses and the stage 7 filter sum and carry bit by bit and assigns every bit that the 3:2 trees fix, and shadows only the 8-bit count of negated digits beside the sign constant. After it, no flop with a constant input of 1 remains, and 43 of value 0 do. Synthesis gave 44,040 cells against 44,009, with the same 5,793 flops. On the scan-stitched database of that RTL, ``signoff run --only rtl`` gave:
 
@@ -115,3 +115,31 @@ The project's own checks on the same database: the scan shift simulation passes 
    clock_report: clk      skew        99.8 ps (limit 80) FAIL, 5345 flops from 260.9 ps at u_datapath.st05_pair_sum[53]$_DFF_P_/CLK to 360.7 ps at u_datapath.st03_maximum[5]$_DFF_P_/CLK
    clock_report: ring_clk insertion  233.9 ps (limit 350) pass, at u_ring.gen_gain[7].along_value[6]$_DFF_P_/CLK
    clock_report: ring_clk skew        45.4 ps (limit 80) pass, 448 flops from 188.4 ps at u_ring.overshoot[6]$_DFF_P_/CLK to 233.9 ps at u_ring.gen_gain[7].along_value[6]$_DFF_P_/CLK
+
+Third full pass
+---------------
+
+Run 12 (``clock_tree.rst``) ran ``make signoff`` in an empty build folder at commit 7b4412b. Every stage from synthesis to the GDS and the hand-off views ran, and detailed routing ended with 0 markers. The ECO stage found nothing to fix and copied the routed database through. Its ``signoff run`` gave:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 254 s
+   SIGNOFF FAIL shp (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failing items were the typical-corner clock slew in both modes, 61.069 ps at ``u_front.u_line_buffer.packing[15]$_DFF_P_/CLK`` with 6 of 5,793 pins over 60 ps. The make run was stopped in its floorplan and stage-balance steps, because the ECO stage's copied database kept the routed files' dates, older than its input stamp, and make ran the stage again before each step (fixed in d61e22c).
+
+The ECO stage of d61e22c split the two clock nets with slow sinks after its hold repair, and ``signoff run`` then failed only ``slack``: hold at FF in both modes, -0.072 ps on ``u_front.u_line_buffer.packing[7]$_DFF_P_/QN`` to ``u_front.u_line_buffer.gen_side[0].hold_register[36]$_DFF_P_/SI``, 1 of 12,338 endpoints; the clock slew passed at 42.1 ps. The ECO stage of 5333ee2 splits before the repair. In the same build folder ``make final views`` and each step of ``make signoff`` after the clean ran again from the ECO stage on (the earlier stages' stamps were current), and ``signoff run`` passed with 29 checks, record included. The whole run with ``--record`` at ``-j 14`` that wrote ``runs/signoff.csv`` gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 175 s
+   PASS  slack        42 of 42 items passed, 178 s
+   PASS  clocks       16 of 16 items passed, 324 s
+   PASS  drc          3 of 3 items passed, 379 s
+   PASS  routing      6 of 6 items passed, 391 s
+   PASS  ir           2 of 2 items passed, 442 s
+   SIGNOFF PASS shp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of that run: setup slack +6.7 ps (SS, func), hold slack +9.4 ps (FF), static drop 1.04% on VDD and 1.03% on VSS, power 66.9 mW (38.6 mW of it in the SRAMs' Liberty view), clock latency 272.6 ps and skew 55.9 ps as ``signoff`` measures them, clock slew 42.0 ps, port skew 24.6 ps, 54,005 placed cells of 7,536.8 um2, utilization 58.2%, wire 338,575 um, 0 DRC markers.
+
+The project's own checks on the same database, from the steps of ``make signoff``: the clock report passes for both clocks (clk 315.4 ps and 61.8 ps, ring_clk 229.6 ps and 51.0 ps, ``clock_tree.rst``), the stage balance script passes with stages 3 to 11 at 82.6% to 92.1%, the floorplan and routing-layer checks pass, the SLVT share is 11.6%, the scan shift simulation passes on every chain (763, 764, 763, 763, 763, 764, 763 on ``clk`` and 446 on ``ring_clk``), and the four-state simulation passes.

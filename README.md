@@ -8,25 +8,26 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below are from commit c497df0, whose flow and RTL built the final database, and the runs recorded in [runs/](runs/runs.rst), the last of them run 11, the second full pass to GDS ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen (see below). A whole `signoff run signoff/shp.toml` on the final database ends in **SIGNOFF PASS**, with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable. Two targets of the specification that `signoff` does not measure, the clock insertion delay and the flip-flop skew of `clk`, are not met by the project's clock report, and they stand open in `signoff/pending` with ORIENTATIONS.
+The figures below are from commit 5333ee2, whose flow and RTL built the final database, and the runs recorded in [runs/](runs/runs.rst), the last of them run 12, the third full pass to GDS ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen (see below). A whole `signoff run signoff/shp.toml` on the final database ends in **SIGNOFF PASS**, with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable (29 passed, record included, in the run that `make signoff` made). Every target of the specification that `signoff` does not measure passes the project's own scripts, the clock insertion delay and skew included. ORIENTATIONS is the one item that stands open in `signoff/pending`.
 
 Closed:
 
 - Specification, interface, integration notes and design review, with the test or run that covers each review finding (R1 to R13 and S1 to S4).
 - Bit-exact reference model, RTL and self-checking testbench: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants). The bench also passes on the synthesized and the final netlist.
-- Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. Every stage from synthesis to the GDS ran under `make` in run 11, the ECO stage included. Detailed routing ends with 0 markers and no antenna violation, also after the ECO stage routes every net again.
+- Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. In run 12, `make signoff` rebuilt every stage from synthesis to the GDS in an empty build folder at commit 7b4412b; the ECO stage and the steps after it then ran again under `make` in the same folder at 5333ee2 ([runs/signoff.rst](runs/signoff.rst)). Detailed routing ends with 0 markers and no antenna violation, also after the ECO stage routes every net again.
 - `signoff` passes lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals.
-- Timing at 1.0 GHz in both modes at every corner: setup +3.8 ps at SS, hold +0.13 ps at FF, after the ECO stage repaired the routed database's -4.7 ps and routed every net again ([runs/routing.rst](runs/routing.rst)).
-- Power grid: static drop 1.05% on VDD and 1.03% on VSS (limit 3%) and no DRC marker, after the M8 mesh moved between the M6 strap pairs ([runs/power_grid.rst](runs/power_grid.rst)).
+- Timing at 1.0 GHz in both modes at every corner: setup +6.7 ps at SS, hold +9.4 ps at FF, after the ECO stage split two clock nets with slow sinks, repaired and routed every net again ([runs/signoff.rst](runs/signoff.rst)).
+- Clock distribution: `clk` 315.4 ps of insertion and 61.8 ps of flip-flop skew, `ring_clk` 229.6 ps and 51.0 ps (limits 350 and 80), with the SRAMs clocked 28.9 to 51.8 ps ahead of their launching registers. The tree stage balances each clock gate's and each ungated leaf's registers into a window, and clock nets are routed on M4 to M7 ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- Power grid: static drop 1.04% on VDD and 1.03% on VSS (limit 3%) and no DRC marker, after the M8 mesh moved between the M6 strap pairs ([runs/power_grid.rst](runs/power_grid.rst)).
 - `rtl`: the final netlist matches the RTL register by register (5,854 proved, 8 on random runs), after flops with a constant input of 1 left the RTL ([runs/signoff.rst](runs/signoff.rst)).
 - Hand-off views written from the final database: abstract LEF with the supply pins on M9, netlist, SPEF, SDC for both modes and a Liberty model per corner, each corner in a session of its own.
-- The project's own checks on the final database: scan shift through all eight chains on the final netlist, stage balance (83.7% to 92.2%), floorplan and routing layers, SLVT share (11.5%), and the four-state reset simulation.
-- CI (`make ci`) passes at commit 2caaf12 in 572 s on this machine, in an empty build folder.
+- The project's own checks on the final database: clock report, scan shift through all eight chains on the final netlist, stage balance (82.6% to 92.1%), floorplan and routing layers, SLVT share (11.6%), and the four-state reset simulation.
+- CI (`make ci`) passes at commit 5333ee2 in 643 s on this machine, in an empty build folder (run at low priority beside a routing job).
 
 Open:
 
-- Clock distribution of `clk`, in `signoff/pending`: 360.7 ps of insertion (limit 350) and 99.8 ps of flip-flop skew (limit 80) on the final database, from the project's clock report ([runs/clock_tree.rst](runs/clock_tree.rst)). `ring_clk` meets both (233.9 ps, 45.4 ps).
-- The fast-corner hold margin is 0.13 ps, after the ECO stage split 33 wide clock leaves without timing them before its reroute.
+- `make signoff` has not run in one piece at the final commit: its run at 7b4412b rebuilt every stage in an empty folder and failed sign-off on clock slew, and the ECO stage and the later steps ran again at 5333ee2 in the same folder.
+- The clock tree is balanced on the tree stage's M5 wire estimate, which routing on M4 to M7 beat by 22 ps in run 12; the leaf nets routed there can wander (88 um of wire on a net 13.7 um wide), which the ECO stage meets by splitting them; and the ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
 - ORIENTATIONS stays at 8 (in `signoff/pending`), although 6 would bring the final cell count nearer 50,000 ([runs/orientations.rst](runs/orientations.rst)).
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (proved by k-induction outside the repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. The last three rest on reasoning and on random runs against the model, not on a proof.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
@@ -34,26 +35,26 @@ Open:
 
 ## Targets
 
-All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the last whole sign-off run of [runs/signoff.rst](runs/signoff.rst), on the final database of run 11 after its second ECO round, and the scripts' figures from the same database.
+All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the last whole sign-off run of [runs/signoff.rst](runs/signoff.rst), on the final database of run 12 (ECO stage of 5333ee2), and the scripts' figures from the same database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup | 1.0 GHz | WNS +3.8 ps (routed -4.7 ps, repaired by the ECO stage) | signoff |
-| Hold, every corner | met | +0.13 ps at FF (thin, see the runs) | signoff |
-| Ring clock, scan shift | 100 MHz each | shift setup +220.4 ps at SS; ring paths met | signoff |
+| Pixel clock, setup | 1.0 GHz | WNS +6.7 ps (routed +1.0 ps, repaired by the ECO stage) | signoff |
+| Hold, every corner | met | +9.4 ps at FF | signoff |
+| Ring clock, scan shift | 100 MHz each | shift setup +215.1 ps at SS; ring paths met | signoff |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | signoff sdc |
-| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 40.4 ps | signoff sdc, clocks |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 24.6 ps | signoff sdc, clocks |
 | Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | bench |
 | Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | bench |
-| Stage balance, stages 3 to 11 | 75% to 100% of the period | 83.7% to 92.2% on the final database | stage balance script |
-| Clock insertion | at most 350 ps | 360.7 ps (clk), 233.9 ps (ring_clk) | clock report, open |
-| Clock skew | at most 80 ps | 99.8 ps (clk), 45.4 ps (ring_clk) | clock report, open |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.6% to 92.1% on the final database | stage balance script |
+| Clock insertion | at most 350 ps | 315.4 ps (clk), 229.6 ps (ring_clk) | clock report |
+| Clock skew | at most 80 ps | 61.8 ps (clk), 51.0 ps (ring_clk) | clock report |
 | Outline | about 1.8:1 at 54% | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um | floorplan check |
 | Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | routing-layer check, signoff routing |
-| Static IR drop | 3% a rail, 2 mW an SRAM | 1.05% VDD, 1.03% VSS | signoff ir |
-| SLVT share | at most 35% | 11.5% | SLVT share script |
-| Size | about 50,000 cells | 54,484 cells without taps and fill, 7,574.6 um2 | signoff placement |
+| Static IR drop | 3% a rail, 2 mW an SRAM | 1.04% VDD, 1.03% VSS | signoff ir |
+| SLVT share | at most 35% | 11.6% | SLVT share script |
+| Size | about 50,000 cells | 54,005 cells without taps and fill, 7,536.8 um2 | signoff placement |
 
 ## Build and test
 
