@@ -84,3 +84,9 @@ max = 1920
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline at 54% starting utilization and 1.8:1, from the frozen RTL's
+# floorplan stage: core 242.352 x 133.920 um, die 246.672 x 138.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 34100
