@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/clock_summary.tcl
+source flow/scan_order.tcl
 open_checkpoint place
 read_constraints
 open_report cts
@@ -14,9 +15,19 @@ foreach inst [$block getInsts] {
   dict set start_names [$inst getName] 1
 }
 
-# Estimate clock wires on M5
+# Estimate clock wires as routing and extraction give them
 # The platform's default clock RC is nearly three times M5's resistance.
-set_wire_rc -clock -layer M5
+# With M5's layer values (19.3 ohm and 0.172 fF a micron) this stage read
+# clk 22.0 ps later on average than the extraction of run 12's routed tree
+# (337.6 against 315.4 ps of insertion), since routed clock wire on M4 to M7
+# under the tree's spacing rule carries less capacitance than the layer
+# value. On that routed tree, M5's resistance with 0.137 fF a micron brings
+# the estimate's mean error per register to about zero (0.133 read -3.8 ps,
+# 0.140 read +3.8 ps, both with 3.5 ps of spread), so the tree is built and
+# balanced on what routing delivers.
+set clock_wire_resistance 0.0193
+set clock_wire_capacitance 0.137
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 # Remove placement buffers from the clock nets
 # Repair before the tree buffered the long clk port net like a signal.
@@ -521,16 +532,19 @@ proc register_groups {} {
 # In run 11 the tree came out 83.7 ps wide (268.4 to 352.1 ps) after moving
 # only the groups more than 20 ps after the mean, and routing widened it by
 # 7.5 ps at the early end and 8.6 ps at the late end, to 99.8 ps. Every
-# group is now brought inside a window that leaves 15 ps under the insertion
-# limit and 20 ps under the skew limit of the requirements' clock
-# distribution target. A group outside it moves to the tree net that brings
+# group is now brought inside a window that leaves 25 ps under the insertion
+# limit and 25 ps under the skew limit of the requirements' clock
+# distribution target. With the estimate matched to extraction (above), the
+# margin is for single registers that routing moves: on run 12's routed tree
+# the matched estimate missed single registers by up to 21 ps late and 24 ps
+# early, against 3.5 ps of spread. A group outside it moves to the tree net that brings
 # it 10 ps inside the window (or centres it when it is wider than the window),
 # and the move stands when it lands the group inside the window or nearer
 # its aim.
 set insertion_limit_ps 350.0
 set skew_limit_ps 80.0
-set window_high_ps [expr {$insertion_limit_ps - 15.0}]
-set window_low_ps [expr {$window_high_ps - ($skew_limit_ps - 20.0)}]
+set window_high_ps [expr {$insertion_limit_ps - 25.0}]
+set window_low_ps [expr {$window_high_ps - ($skew_limit_ps - 25.0)}]
 set window_inset_ps 10.0
 set balance_moves 0
 proc balance_pass {pass} {
@@ -650,6 +664,14 @@ balance_pass 4
 detailed_placement
 estimate_parasitics -placement
 
+# Order the scan chains by leaf, before hold repair
+set chain_clocks {clk clk clk clk clk clk clk ring_clk}
+foreach line [restitch_by_leaf $chain_clocks $build_dir/cts/chains.txt] {
+  report_line "scan order: $line"
+}
+report_line "scan order: chain table in $build_dir/cts/chains.txt"
+estimate_parasitics -placement
+
 # Report the tree
 foreach clock_name {clk ring_clk} {
   set figures [clock_figures $clock_name]
@@ -695,6 +717,8 @@ foreach inst [$block getInsts] {
 }
 report_line [format "cells added: clock %d, hold %d, repair %d" \
   [dict get $added clock] [dict get $added hold] [dict get $added repair]]
+lassign [hold_cell_split] shift_holds functional_holds
+report_line "hold cells: $shift_holds on scan shift paths, $functional_holds on functional paths"
 report_line [format "SLVT share %.1f%% of %d cells without taps (LVT %d, RVT %d, SLVT %d)" \
   [expr {100.0 * [dict get $flavours SL] / $logic_cells}] $logic_cells \
   [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]]

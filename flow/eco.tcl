@@ -1,6 +1,7 @@
 # Timing ECO on the routed design
 
 source flow/open.tcl
+source flow/scan_order.tcl
 open_checkpoint route
 set ::clock_tree_built 1
 read_constraints
@@ -28,6 +29,9 @@ set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 report_line [format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $setup_slack $hold_slack $slew_violations $capacitance_violations]
+
+lassign [hold_cell_split] shift_holds functional_holds
+report_line "routed database: hold cells $shift_holds on scan shift paths, $functional_holds on functional paths"
 
 # Clock nets with slow sinks
 # Sign-off limits the slew at every register clock pin to 60 ps at the
@@ -216,6 +220,8 @@ foreach inst [$block getInsts] {
   }
 }
 report_line "repair added $added cells and changed $changed"
+lassign [hold_cell_split] shift_holds functional_holds
+report_line "after repair: hold cells $shift_holds on scan shift paths, $functional_holds on functional paths"
 
 global_route -end_incremental
 

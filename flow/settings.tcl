@@ -3,7 +3,9 @@
 # Design
 set design_name shp
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
-set thread_count 8
+# Runs repeat exactly only at a fixed thread count: 8 unless SHP_THREADS
+# names another for a trial.
+set thread_count [expr {[info exists ::env(SHP_THREADS)] ? $::env(SHP_THREADS) : 8}]
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

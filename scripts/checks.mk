@@ -5,7 +5,7 @@
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 SCAN_DB ?= $(BUILD_DIR)/final/shp.odb
-SCAN_CHAINS ?= $(BUILD_DIR)/stitch/chains.txt
+SCAN_CHAINS ?= $(BUILD_DIR)/cts/chains.txt
 VT_SHARE_DB ?= $(BUILD_DIR)/final/shp.odb
 ROUTED_DB ?= $(BUILD_DIR)/final/shp.odb
 

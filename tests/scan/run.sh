@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 BUILD="${BUILD_DIR:-build}"
 OUT="$BUILD/checks/scan"
 DATABASE="${SCAN_DB:-$BUILD/final/shp.odb}"
-CHAINS="${SCAN_CHAINS:-$BUILD/stitch/chains.txt}"
+CHAINS="${SCAN_CHAINS:-$BUILD/cts/chains.txt}"
 MODELS="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell"
 TIME_LIMIT=3600
 
