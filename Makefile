@@ -206,14 +206,14 @@ ci:
 # Full sign-off from a clean build
 # Every step runs even after a failure, and the target fails at the end if
 # any of them did, so one run shows every open item.
-SIGNOFF_STEPS := signoff-run check-floorplan-final stage-balance-final clock-report vt-share check-layers \
+SIGNOFF_STEPS := signoff-run views check-floorplan-final stage-balance-final clock-report vt-share check-layers \
   scan-sim xprop
 
 signoff:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn $(BUILD_DIR)/global_place \
 	  $(BUILD_DIR)/stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final \
 	  $(BUILD_DIR)/views
-	$(MAKE) final views
+	$(MAKE) final
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -231,15 +231,21 @@ check-floorplan-final stage-balance-final: %-final: $(BUILD_DIR)/final/shp.odb
 # Each mode and corner gets an openroad session of its own, since with both
 # corners loaded the fast model takes the slow delays. The func session
 # writes the SPEF that the others read, so it runs first.
-VIEWS := $(addprefix $(BUILD_DIR)/views/shp,.lef .v .spef _func.sdc _shift.sdc _SS.lib _FF.lib)
+VIEWS := $(addprefix $(BUILD_DIR)/views/shp,.lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
+TYPICAL_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/*_[LRS]*VT_TT_nldm_2*)
+STA ?= sta -no_init -no_splash -exit
 
+# Read every view back in a fresh session, then compare the port timing of
+# each Liberty model with the block's budgets
 views: $(VIEWS) $(BUILD_DIR)/final/shp.gds
+	OPENROAD="$(OPENROAD)" STA="$(STA)" PYTHON_EXE="$(PYTHON_EXE)" \
+	  scripts/check_views.sh $(BUILD_DIR)/views $(BUILD_DIR)/final/shp.gds
 
 $(VIEWS) &: $(BUILD_DIR)/final/shp.odb flow/views.tcl constraints/shp_func.sdc constraints/shp_func_scan.sdc \
   constraints/shp_shift.sdc \
-  $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON)
+  $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) $(TYPICAL_LIBERTY)
 	@mkdir -p $(BUILD_DIR)/views
-	for session in func shift SS FF; do \
+	for session in func shift SS TT FF; do \
 	  VIEWS_SESSION=$$session $(OPENROAD) -threads 4 -log $(BUILD_DIR)/views/$$session.log flow/views.tcl 2>&1 \
 	    | $(PROGRESS) || exit 1; \
 	done

@@ -34,14 +34,15 @@ proc read_parasitics {corners} {
 # write_timing_model gives the fast model the slow clock-to-output times.
 # The func session writes the SPEF that the others read, so it runs first.
 set session [expr {[info exists ::env(VIEWS_SESSION)] ? $::env(VIEWS_SESSION) : ""}]
-set sessions [list func shift $slow_corner $fast_corner]
+set model_corners [list $slow_corner TT $fast_corner]
+set sessions [list func shift {*}$model_corners]
 if {$session ni $sessions} {
   fail "set VIEWS_SESSION to one of $sessions"
 }
 puts "views: $session session on $build_dir/final/$design_name.odb"
 
 # Load the libraries and the database
-if {$session in [list $slow_corner $fast_corner]} {
+if {$session in $model_corners} {
   read_corner_libraries [list $session]
   read_db $build_dir/final/$design_name.odb
 } else {
@@ -115,6 +116,18 @@ if {$session eq "func"} {
   }
   puts "views: $lef has all [llength [$block getBTerms]] ports of the block"
 
+  # List the ports for the read-back
+  set port_list $views_dir/read_back/${design_name}_ports.txt
+  file mkdir [file dirname $port_list]
+  set port_lines {}
+  foreach bterm [$block getBTerms] {
+    lappend port_lines "[$bterm getName] [string tolower [$bterm getIoType]] [string tolower [[$bterm getNet] getSigType]]"
+  }
+  set port_file [open $port_list w]
+  puts $port_file [join [lsort $port_lines] \n]
+  close $port_file
+  check_view $port_list
+
   # Extract parasitics
   # Extract again rather than copy the route stage's SPEF, because the ECO
   # changes nets after routing.
@@ -167,7 +180,7 @@ if {$session in {func shift}} {
   check_view $sdc
 }
 
-if {$session in [list $slow_corner $fast_corner]} {
+if {$session in $model_corners} {
   # Drop the port drivers
   # write_timing_model adds the clock port's driving cell to every arc, so
   # the model is written from a copy of the func SDC without set_driving_cell.
