@@ -29,7 +29,7 @@ Open:
 - `make signoff` has not run in one piece at the final commit: its run at 7b4412b rebuilt every stage in an empty folder and failed sign-off on clock slew, and the ECO stage and the later steps ran again at 5333ee2 in the same folder.
 - The clock tree is balanced on the tree stage's M5 wire estimate, which routing on M4 to M7 beat by 22 ps in run 12; the leaf nets routed there can wander (88 um of wire on a net 13.7 um wide), which the ECO stage meets by splitting them; and the ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
 - ORIENTATIONS stays at 8 (in `signoff/pending`), although 6 would bring the final cell count nearer 50,000 ([runs/orientations.rst](runs/orientations.rst)).
-- Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (proved by k-induction outside the repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. The last three rest on reasoning and on random runs against the model, not on a proof.
+- Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (an argument from the update sequence: no proof of it is held or run in this repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
 - The `rtl` check rests 8 of 5,862 registers on 64 random runs of 20,000 cycles rather than a proof.
 
