@@ -161,3 +161,42 @@ The first ECO round split them after its hold repair, and sign-off then failed o
 The SRAMs are clocked 28.9 to 51.8 ps before the mean of their launching registers. Both clocks meet their targets, and the two pending items were closed.
 
 Weaknesses that remain: the window gives 34.6 ps of room under the insertion limit and 18.2 ps under the skew limit on this database, but the balancing works on the stage's M5 estimate, which routing on M4 to M7 beat by 22 ps here and which may differ on another placement; the leaf nets routed on M4 to M7 can wander (88 um of wire for a net 13.7 um wide), which the ECO stage meets by splitting; and the line buffer's gated trees keep up to 34 ps of spread inside one group, which moving the group as a whole does not reduce.
+
+Clock wire estimate matched to extraction
+-----------------------------------------
+
+The tree stage estimates clock wires from one resistance and one capacitance a micron. On run 12's final database, the placement estimate of every ``clk`` register's arrival was set against the arrival with the extracted SPEF of ``scripts/clock_report.tcl`` (slow corner, same session), for several wire values:
+
+=============================================  =========  ==========  ===================  ================
+Clock wire estimate (ohm/um, fF/um)            clk ins.   clk skew    error mean (spread)  error extremes
+=============================================  =========  ==========  ===================  ================
+extraction of the routed tree                  315.4 ps   61.8 ps     n/a                  n/a
+M5 layer values, 19.3 and 0.172 (run 12)       337.6 ps   60.3 ps     +22.0 ps (3.0 ps)    37.7 ps
+M4 layer values                                347.6 ps   60.4 ps     +32.1 ps (3.4 ps)    46.7 ps
+M6 layer values                                319.2 ps   63.8 ps     +1.9 ps (4.1 ps)     28.3 ps
+M7 layer values                                307.5 ps   61.1 ps     -8.8 ps (4.8 ps)     29.1 ps
+19.3 and 0.133                                 310.2 ps   55.9 ps     -3.8 ps (3.6 ps)     -18.6 / +24.3 ps
+19.0 and 0.140                                 318.7 ps   58.0 ps     +3.8 ps (3.4 ps)     28.9 ps
+=============================================  =========  ==========  ===================  ================
+
+The error is the estimate minus the extracted arrival, per register, and its spread is one standard deviation. Routed clock wire on M4 to M7 under the tree's spacing rule carries less capacitance than the layer value, while its resistance stays near M5's. Commit 42a5d61 builds and balances the tree with 19.3 ohm and 0.137 fF a micron, between the two last rows. The registers that the estimate misses most are a line-buffer hold register that the extraction clocks 18.6 ps later (a leaf net that wandered in routing) and an SRAM clock pin clocked 24.3 ps earlier. For them the balancing window moved to 270 to 325 ps, 25 ps inside both limits.
+
+Scan order by leaf
+------------------
+
+Run 12's tree stage added 3,628 hold cells, and 2,430 of them ended only at scan inputs, on shift paths between registers of different tree leaves, because the stitch stage orders each chain as a serpentine of the placement. Commit 42a5d61 orders the chains again in the tree stage, after balancing and before timing repair (``flow/scan_order.tcl``): the leaves of each clock in a serpentine of their centres, the registers of a leaf together, the clk chains cut to 763 and 764 flops, synchronizers whole. The buffers that placement repair had put on the old shift paths are removed.
+
+The tree stage of commit 42a5d61 on run 12's placed database (run 13a, 4 threads):
+
+========================================  ======================  ===================
+Tree stage, run 12's placement            run 12 (7b4412b)        run 13a (42a5d61)
+========================================  ======================  ===================
+clk insertion, skew (stage estimate)      337.5 ps, 60.3 ps       319.5 ps, 53.8 ps
+ring_clk insertion, skew                  244.4 ps, 55.6 ps       215.5 ps, 43.7 ps
+groups moved by balancing                 11                      10
+hold cells, scan shift / functional       3,628 (2,430 / 1,198)   2,393 (1,550 / 843)
+cells without taps                        53,556                  52,137
+hold WNS at FF after repair               -10.1 ps                +14.8 ps
+========================================  ======================  ===================
+
+Of the 5,781 shift paths after the new order, 5,023 launch and capture on one leaf, and 1,501 of those still took a hold cell. Their slack before repair is about 13.5 ps at FF (clock-to-QN 28.7 ps against 4.9 ps of hold time and 10 ps of uncertainty), under the repair's 15 ps margin, so one cell each. The margin stays, since it also covers what routing changes on the clock.

@@ -1,16 +1,27 @@
 Orientation count
 =================
 
-ORIENTATIONS sets the size of the gradient bank, the argmax and the tap select, and leaves the throughput unchanged. The design was synthesized at 6, 8 and 10 orientations with ``make synth`` on the same RTL (``rtl/shp_pkg.sv`` edited in a scratch copy for 6 and 10), and laid out at 8.
+ORIENTATIONS sets the size of the gradient bank, the argmax and the tap select, and leaves the throughput unchanged. The specification plans 8 and accepts 6 to 12, and the count kept is the one that brings the block nearest its planned 50,000 placed standard cells. The count is 8.
 
-=============  ================  ==========================================
-ORIENTATIONS   synthesized cells  placed count
-=============  ================  ==========================================
-6              39,461             not laid out, estimated 48,400
-8              44,009             47,731 placed, 53,057 after the clock tree
-10             50,558             not laid out
-=============  ================  ==========================================
+Trial layouts
+-------------
 
-The cell counts are the cell instances of each synthesized netlist. At 8 orientations placement added 3,639 buffers and repair cells, and the clock tree added 1,493 clock cells, 3,818 hold cells and 21 repair cells (the clock-tree run of ``clock_tree.rst``). Global-route repair then added 512 more. Scaling those additions by the register count gives the estimate for 6.
+Both counts were laid out through the clock tree and its hold repair with the flow of commit 42a5d61 (calibrated clock wire estimate, scan chains ordered by tree leaf), at 4 threads each (``SHP_THREADS=4``), side by side. Count 6 ran every stage from synthesis in a build folder of its own, on a scratch copy of the repository with ``ORIENTATIONS = 6`` in ``rtl/shp_pkg.sv``. Count 8 ran the tree stage on the placed database of run 12, whose flow up to placement is unchanged (placed at 8 threads).
 
-The count kept is 8. With 6 orientations the final count would probably come nearer 50,000 (about 48,400 against about 53,600), and the direction would be resolved in 30 degree steps instead of 22.5. The change needs a new reference model output for every case, a new bench run and a whole layout pass, and was not made for this layout. The choice stays open in the README.
+Cells are placed standard cells without taps and fill, as the tree stage reports them after hold repair. The last column adds the 449 cells that run 12 added after its tree stage (245 in the global-route repair, 204 in the ECO stage), since the trials stopped at the tree.
+
+============  =================  =================  ================  =======================  ==============
+ORIENTATIONS  Synthesized cells  Die (um)           Tree stage cells  Hold cells (shift/func)  Expected final
+============  =================  =================  ================  =======================  ==============
+6             39,428             242.352 x 136.080  46,433            2,321 (1,438 / 883)      46,882
+8             44,040             246.672 x 138.240  52,137            2,393 (1,550 / 843)      52,586
+============  =================  =================  ================  =======================  ==============
+
+Count 8 lands 2,586 cells over the plan and count 6 lands 3,118 under it, so 8 is kept. The tree stage of both met its clock window (clk 319.5 ps of insertion and 53.8 ps of skew at 8, 319.9 ps and 50.5 ps at 6, on the stage's estimate) and left no hold miss (FF hold slack +14.8 ps in both).
+
+The scan order of the tree stage is what moved the balance. The earlier record compared 54,005 cells measured at 8 with 48,400 estimated at 6, when 3,628 hold cells stood in the tree stage at 8, most of them on shift paths between clock-tree leaves. Ordered by leaf, those fell to 2,393, and the count at 8 to 52,137.
+
+Not run
+-------
+
+Neither trial was routed. Count 10 was synthesized once (50,558 cells, on an earlier RTL) and not laid out, since it lies further from the plan than 8.
