@@ -3,7 +3,7 @@ Joaquinite-SHP specification
 
 Joaquinite-SHP sharpens the luma plane of one camera pipe. It takes a stream of two 10-bit pixels a cycle, keeps the four previous lines in eight 256x128 single-port SRAMs, and for every pixel forms a 5x5 window, finds the local edge direction and its coherence, filters along and across the edge, and adds the gained, cored and clamped detail back to the pixel. The block runs at 1.0 GHz on ASAP7 and is hardened as one flat macro of about 50,000 standard cells. Three copies sit in the ISP, one per pipe, on one register ring.
 
-This document is the specification. The ports and registers are tabulated in the interface description, and the system view (ring, reset order, update procedure) is in the integration notes. Where this document and the architecture description differ, this document rules.
+This document is the specification. The ports and registers are tabulated in the interface description, and the system view (ring, reset order, update procedure) is in the integration notes.
 
 Names and units
 ---------------
@@ -90,7 +90,7 @@ where round() rounds half away from zero. The kernels are antisymmetric, K_i(-dx
 
     G_i = sum over the half plane of K_i(dx, dy) * (p(dx, dy) - p(-dx, -dy))
 
-and the twelve differences are shared by all orientations. The magnitude is A_i = |G_i|. With these kernels A_i is at most 33,759 for N = 6 and 8, and at most 35,805 for N = 10 and 12, so 16 bits hold it. The tables for every allowed N come from the script in ``model/shp_tables.py``. For N = 8 (rows dy = -2 to 2, columns dx = -2 to 2):
+and the twelve differences are shared by all orientations. The magnitude is A_i = abs(G_i). With these kernels A_i is at most 33,759 for N = 6 and 8, and at most 35,805 for N = 10 and 12, so 16 bits hold it. The tables for every allowed N come from the script in ``model/shp_tables.py``. For N = 8 (rows dy = -2 to 2, columns dx = -2 to 2):
 
 =====  ==========================================================================
 i      K_i
@@ -120,7 +120,7 @@ which the RTL computes without a divider as the number of k in 1 to 15 with k * 
 Tap select
 ~~~~~~~~~~
 
-The across-edge direction is (cos theta_d, sin theta_d) and the along-edge direction is (-sin theta_d, cos theta_d). Each is stretched by 1 / max(|x|, |y|) so that tap t lies on ring t of the window, and tap t (t = 1, 2) is that vector times t, rounded half away from zero in each coordinate. Taps -1 and -2 are the negatives. For N = 8:
+The across-edge direction is (cos theta_d, sin theta_d) and the along-edge direction is (-sin theta_d, cos theta_d). Each is stretched by 1 / max(abs(x), abs(y)) so that tap t lies on ring t of the window, and tap t (t = 1, 2) is that vector times t, rounded half away from zero in each coordinate. Taps -1 and -2 are the negatives. For N = 8:
 
 =====  ====================  ====================
 d      across taps 1, 2      along taps 1, 2
@@ -152,7 +152,7 @@ The gains are unsigned Q2.6 values from the two 16-entry tables, indexed by the 
 
     D = g_along * F_along + g_across * F_across
 
-in units of 1/64 of the filter output, within +-333,907,200 (30 bits signed). Coring with the threshold T = CORING * 64 gives
+in units of 1/64 of the filter output, within +-333,907,200 (30 bits signed). Coring with the threshold T = CORING * 64 gives::
 
     E = 0         if |D| <= T
     E = D - T     if D > T
@@ -294,7 +294,7 @@ stage  work
 2      live row joined with the four unpacked rows, edge replication, window
 3      the twelve differences, kernel products as carry-save trees; 3x3 min/max
 4      final adds and absolute values of the N responses
-5      argmax, orthogonal response, direction register (cloned after placement)
+5      argmax, orthogonal response, direction register (cloned after placement when timing needs it)
 6      coherence from the ratio; tap select and filter pre-adds in parallel
 7      coefficient products
 8      filter sums; gain table lookup
@@ -330,6 +330,6 @@ The SRAMs stand in one row flush with the north core edge, from the west edge ea
 
 The stream inputs are on the west edge below y = 50 um, under the SRAM row, because the west macro's obstruction covers the edge above it. ``clk`` is the southmost west pin with ``rst_n`` next to it. The outputs are on the east edge, south half, and the ring and scan ports on the north edge, east of the SRAM row.
 
-The ``clk`` root is a BUFx16f buffer at the pin in the southwest corner, and the tree builder's upper levels form the trunk from there to the datapath strip and the channels. The tree builder gives the top nets of each of its 97 trees a rule of minimum width at double spacing (207 nets in the final DEF of run 11), not a double width, because 0.064 um is not in the width table of M6 and M7. Clock nets are routed on M4 to M7 only, since M2 and M3 have 1.9 to 2.4 times M5's resistance and the run 11 trunk ran 66 um on M2. A trunk of two hand-placed buffers to the centre of the sinks was tried and added 20 ps of insertion, so it was dropped. Each stage clock gate that clocks more than 128 flip-flops is split by x into copies of at most 128, each placed at the centre of its flip-flops, so that no gated branch runs back across the strip. Every tree net whose loads are registers alone and that spans more than 30 um is split among copies of its buffer. Each clock gate's registers and each ungated leaf's registers are then moved as a group, through a buffer of their own on another ungated tree net, until every group lies between 275 and 335 ps at the stage's estimate, which leaves 15 ps under the insertion limit and 20 ps under the skew limit for routing. Every SRAM clock pin (25 fF) has its own buffer beside it, fed from the ungated tree net that clocks the SRAM about 40 ps ahead of the mean arrival at the registers that drive its inputs, to ease their 50 ps input hold. ``ring_clk`` has its root buffer at its north pin and a tree of its own.
+The ``clk`` root is a BUFx16f buffer at the pin in the southwest corner, and the tree builder's upper levels form the trunk from there to the datapath strip and the channels. The tree builder gives the top nets of each of its trees a rule of minimum width at double spacing (97 trees and 207 such nets in the final DEF of run 11), not a double width, because 0.064 um is not in the width table of M6 and M7. Clock nets are routed on M4 to M7 only, since M2 and M3 have 1.9 to 2.4 times M5's resistance and the run 11 trunk ran 66 um on M2. Each stage clock gate that clocks more than 128 flip-flops is split by x into copies of at most 128, each placed at the centre of its flip-flops, so that no gated branch runs back across the strip. Every tree net whose loads are registers alone and that spans more than 30 um is split among copies of its buffer. Each clock gate's registers and each ungated leaf's registers are then moved as a group, through a buffer of their own on another ungated tree net, until every group lies between 270 and 325 ps at the stage's estimate, which leaves 25 ps under the insertion limit and 25 ps under the skew limit for what routing moves. The estimate uses M5's resistance and 0.137 fF/um, the capacitance at which it matches the extraction of routed clock nets on average. Once the tree is built, the scan chains are ordered again by tree leaf, so that most shift paths launch and capture on one leaf buffer. Every SRAM clock pin (25 fF) has its own buffer beside it, fed from the ungated tree net that clocks the SRAM about 40 ps ahead of the mean arrival at the registers that drive its inputs, to ease their 50 ps input hold. ``ring_clk`` has its root buffer at its north pin and a tree of its own.
 
 Insertion delay is at most 350 ps over every sink, and skew at most 80 ps over each clock's flip-flops. Both are read at the slow corner with the 5% late derate on every arrival, so they are the figures that timing uses. Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6 and over the SRAMs, and a mesh on M8 and M9 with the supply pins on M9, sized for 3% static drop at the slow corner with 2 mW for each SRAM.

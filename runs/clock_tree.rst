@@ -6,7 +6,7 @@ The clock targets are 350 ps of insertion over every sink and 80 ps of skew over
 First tree
 ----------
 
-In an earlier session the stock tree (root buffer at the pin, SLVT buffers, the SRAMs hung on the nearest leaf nets) gave 504.5 ps of insertion and 125 ps of skew, and hold repair then added 7,959 buffers. Moving each clock gate to the centre of its registers and giving it a x4 drive (the first run of this session) brought that to:
+In a run before run 3, whose logs were not kept, the stock tree (root buffer at the pin, SLVT buffers, the SRAMs hung on the nearest leaf nets) gave 504.5 ps of insertion and 125 ps of skew, and hold repair then added 7,959 buffers. Moving each clock gate to the centre of its registers and giving it a x4 drive (in the run after it) brought that to:
 
 .. code-block:: text
 

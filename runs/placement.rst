@@ -8,14 +8,14 @@ The placed database of the flow at commit a8c4c54, built from an empty folder by
 
 SRAMs are blue, flip-flops green, logic grey, buffers orange and clock cells red. The line buffer's packing and unpacking registers fill the four pin channels of the SRAM row, and the datapath fills the strip under the row from the window registers (west) to the output stage (east). The southwest corner holds little logic, because the only cells tied to the west stream pins are the input registers.
 
-============================  ===============  ===============
-Figure                        SS               FF
-============================  ===============  ===============
-setup WNS, global placement   -124.4 ps        338.5 ps
-setup WNS, after repair       15.2 ps          338.5 ps
-setup WNS, detailed placement 7.3 ps           338.1 ps
-hold WNS (ideal clocks)       -8.3 ps          -15.7 ps
-============================  ===============  ===============
+=============================  ===============  ===============
+Figure                         SS               FF
+=============================  ===============  ===============
+setup WNS, global placement    -124.4 ps        338.5 ps
+setup WNS, after repair        15.2 ps          338.5 ps
+setup WNS, detailed placement  7.3 ps           338.1 ps
+hold WNS (ideal clocks)        -8.3 ps          -15.7 ps
+=============================  ===============  ===============
 
 Placement and repair added 5,561 buffers, for 47,995 cells without taps (4,498 taps), at 55.6% utilization and 7.0% SLVT. The direction register (``st05_direction``, 45 to 67 loads a bit behind 2 to 4 buffers) kept more than 400 ps of slack at global placement, so the cloning step made no copies.
 
@@ -37,4 +37,4 @@ The stage balance script on this database:
    stage_balance: 11            24         12.4    98.8%  pass
    stage_balance: every judged stage uses 75% to 100% of the period
 
-An earlier placement of the same RTL, in a session whose logs were not kept, had reached -6.8 ps at the slow corner with stages 3 and 4 just over the ceiling. The figures above come with the SRAMs lowered by 0.024 um onto the track grid (``routing.rst``), which changed the placement slightly.
+Run 1, an earlier placement of the same RTL whose logs were not kept, had reached -6.8 ps at the slow corner with stages 3 and 4 just over the ceiling. The figures above come with the SRAMs lowered by 0.024 um onto the track grid (``routing.rst``), which changed the placement slightly.

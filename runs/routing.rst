@@ -74,7 +74,7 @@ The ECO stage, which also reads the scan ports' functional budgets, found four s
    Error: net11665 11 pin not visited #guides = 103
    /bin/bash: line 1: 20377 Segmentation fault      openroad -no_init -exit -log build/eco/eco.log flow/eco.tcl
 
-There was no time left in the session for another hour of routing, so the routed database was copied by hand to the ECO checkpoint, as the stage itself does when nothing fails, and the final database, DEF, netlist and GDS were written from it by ``make final``. The final database therefore carries the routed stage's -3.6 ps of setup, the fast-corner hold misses of the scan ports and the four slew violations. ``make final`` from a clean build stops in the ECO stage until the stage is fixed. The next step is the recipe that ``signoff help closing`` gives for an ECO that meets DRT-1231: destroy the wiring of every net and keep the guides, which took about 20 minutes on a block of this size there.
+Another hour of routing did not fit in the time left for run 9, so the routed database was copied by hand to the ECO checkpoint, as the stage itself does when nothing fails, and the final database, DEF, netlist and GDS were written from it by ``make final``. The final database therefore carries the routed stage's -3.6 ps of setup, the fast-corner hold misses of the scan ports and the four slew violations. ``make final`` from a clean build stops in the ECO stage until the stage is fixed. The next step is the recipe that ``signoff help closing`` gives for an ECO that meets DRT-1231: destroy the wiring of every net and keep the guides, which the tool's notes give as about 20 minutes on a block of this size.
 
 ECO trial on the routed database of run 9
 -----------------------------------------

@@ -6,8 +6,8 @@ Each row is one run of the flow on the full design at 1.0 GHz, newest last. Setu
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area       Record
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
-1    detailed placement        37841b1  -6.8 ps    n/a        -16 ps    n/a       n/a  n/a        ``placement.rst``, earlier session
-2    clock tree                37841b1  -31.7 ps   n/a        +3.3 ps   n/a       n/a  n/a        ``clock_tree.rst``, earlier session
+1    detailed placement        37841b1  -6.8 ps    n/a        -16 ps    n/a       n/a  n/a        ``placement.rst``, logs not kept
+2    clock tree                37841b1  -31.7 ps   n/a        +3.3 ps   n/a       n/a  n/a        ``clock_tree.rst``, logs not kept
 3    detailed placement        37841b1  +1.0 ps    0          -15.8 ps  n/a       n/a  6,805 um2  ``placement.rst``
 4    detailed route (stopped)  37841b1  -1.9 ps    -7.3 ps    +9.1 ps   0         n/a  n/a        ``routing.rst``, DRT-0509
 5    clock tree                7299c99  -0.8 ps    -2.8 ps    +9.2 ps   n/a       n/a  n/a        ``clock_tree.rst``

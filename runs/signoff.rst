@@ -47,14 +47,14 @@ Lines from the reports:
 
 Figures of the timing and layout run: setup slack -3.6 ps (SS, func), hold slack -19.5 ps (FF, on scan_in[6]), clock latency 310.6 ps and skew 89.6 ps as ``signoff`` measures them, port skew 25.8 ps, clock slew 50.7 ps, power 66.8 mW (38.6 mW of it in the SRAMs' Liberty view), leakage 2.05 mW, 54,071 placed cells of 7,512.7 um2, utilization 58.2%, wire 341,196 um.
 
-The setup and slew misses and the missing port buffers are the work of the ECO stage that stopped. The hold misses are on the scan ports, whose functional budgets the flow read only from the ECO stage on. The IR drop and the M6 width markers point at the power grid. The ``rtl`` failure sits in the stage 4 magnitude registers, which are fed by the carry-save stage 3 registers, and in 32 bits of stages 7 and 8 that synthesis removed as constant. The equivalence of the final and the synthesized netlists and the bench on both netlists pass, so the difference lies between the RTL and the synthesized netlist in states that the bench does not reach or does not observe. It has not been investigated.
+The setup and slew misses and the missing port buffers are the work of the ECO stage that stopped. The hold misses are on the scan ports, whose functional budgets the flow read only from the ECO stage on. The IR drop and the M6 width markers point at the power grid. The ``rtl`` failure sits in the stage 4 magnitude registers, which are fed by the carry-save stage 3 registers, and in 32 bits of stages 7 and 8 that synthesis removed as constant. The equivalence of the final and the synthesized netlists and the bench on both netlists pass, so the difference lies between the RTL and the synthesized netlist in states that the bench does not reach or does not observe. It is investigated below.
 
 The project's own checks: the scan shift simulation on the final netlist passes on every chain (lengths 763, 764, 763, 763, 763, 764, 763 on ``clk`` and 446 on ``ring_clk``), the floorplan check passes on the final database, and on the routed database, which the final one copies, the stage balance script passes with stages 3 to 11 at 82.8% to 95.0%, the routing-layer check passes, the SLVT share is 11.4%, and the clock report fails on insertion (390.3 ps) and skew (96.0 ps) as ``clock_tree.rst`` describes.
 
 The rtl check
 -------------
 
-A constant-input analysis of the RTL (Yosys after ``proc``, flattening and constant folding, without ``opt_dff``) found 137 flop bits whose input is a constant, all of which synthesis removed. The 113 of value 0, among them 48 ``st03_kernel_carry`` bits, did not disturb the check. The 24 of value 1 did, since their RTL copies start free in the comparison while the netlist holds a constant:
+A constant-input analysis of the RTL (Yosys after ``proc``, flattening and constant folding, without ``opt_dff``, run once by hand and not kept as a script) found 137 flop bits whose input is a constant, all of which synthesis removed. The 113 of value 0, among them 48 ``st03_kernel_carry`` bits, did not disturb the check. The 24 of value 1 did, since their RTL copies start free in the comparison while the netlist holds a constant:
 
 ==============================================  ===================================================================
 Constant-1 flops removed by synthesis            What the check then reported
