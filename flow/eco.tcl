@@ -182,11 +182,13 @@ report_line "split $split_nets clock leaves wider than 30 um or with slow sinks"
 # wire: a split net's copy as if its wire were nil and the net it left with
 # its old wire. The hold margin covers that error.
 repair_design
-# The margin covers the change of parasitics when every net is routed again,
-# which cost 3.4 to 4.7 ps of setup slack on the repaired paths.
+# The margin covers the change of parasitics when every net is routed again.
+# That cost 3.4 to 4.7 ps of setup slack on the repaired paths in run 12, and
+# 14 ps on two stage-3 carry-save paths in run 14 (-4.1 ps after the reroute
+# with a margin of 10 ps).
 # New nets made by buffering stopped the resizer with RSZ-0074 (a net whose
 # global route did not reach its pins), so setup is repaired by sizing alone.
-set eco_setup_margin_ps 10
+set eco_setup_margin_ps 20
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps
