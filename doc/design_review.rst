@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, and S1 to S4 from a second review of the plan.
+The plan was reviewed against the requirements alone. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, S1 to S4 from a second review of the plan, and C1 to C4 from a reading of the layout flow and its run records after run 12.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,23 @@ The plan was reviewed against the requirements alone. Each finding below came wi
      - serious
      - The slot rotation advances only on a row that ends without error, and the row after a broken row reuses its slot.
      - ``errors``
+   * - C1
+     - The tree stage balanced clk on M5's layer values while the clock nets route on M4 to M7, and run 12's routed tree came out 22 ps earlier than the stage's estimate (315.4 against 337.5 ps). A leaf net of 13.7 um took 88 um of wire and broke the clock slew limit, and the ECO stage split it and timed the split without its wire.
+     - serious
+     - The tree stage estimates clock wires with M5's resistance and the capacitance that matches the extraction of routed clock nets (0.137 fF/um), and balances into 270 to 325 ps. In run 14 the stage's clk insertion came within 1.4 ps of the routed tree's (319.5 against 320.9 ps), and the skew within 7 ps. The ECO stage still split seven clock nets there, six of them because the scan restitch had removed the tree builder's dummy loads from them, which stays open. The clock nets keep their layer range (M4 to M7) and the tree's spacing rule. A global route of the clock nets alone ahead of the rest (``set_nets_to_route``) and guides that keep leaf nets off the SRAMs were not tried, and stay open.
+     - runs 13a, 14 and 15 (tree stage against the routed clock report, ``runs/clock_tree.rst``)
+   * - C2
+     - Run 12's tree stage added 3,628 hold cells, 2,430 of them on scan shift paths between registers of different tree leaves, because each chain was a placement serpentine.
+     - minor
+     - The tree stage orders each chain by tree leaf before hold repair, with the clk chains within one flop of each other. Hold cells at the tree stage fell to 2,393 (1,550 on shift paths) on the same placement, and on the final database of run 14 to 3,007 against run 12's 3,960.
+     - runs 13a, 14 and 15, scan shift simulation on every chain
+   * - C3
+     - ORIENTATIONS was kept at 8 against an estimate that 6 would land nearer 50,000 cells, from a count at 6 that was scaled, not laid out.
+     - minor
+     - Counts 6 and 8 were laid out through the tree and hold repair with the same scripts. Count 8 is expected 2,586 cells over the plan and 6 3,118 under, so 8 stays. Run 14 ended at 52,846 cells.
+     - runs 13a and 13b (``runs/orientations.rst``)
+   * - C4
+     - The README cited a proof for one surviving mutant that the repository neither holds nor runs.
+     - minor
+     - The README gives the argument as reasoning, beside the random runs against the model.
+     - none (a document fix)

@@ -184,7 +184,7 @@ The error is the estimate minus the extracted arrival, per register, and its spr
 Scan order by leaf
 ------------------
 
-Run 12's tree stage added 3,628 hold cells, and 2,430 of them ended only at scan inputs, on shift paths between registers of different tree leaves, because the stitch stage orders each chain as a serpentine of the placement. Commit 42a5d61 orders the chains again in the tree stage, after balancing and before timing repair (``flow/scan_order.tcl``): the leaves of each clock in a serpentine of their centres, the registers of a leaf together, the clk chains cut to 763 and 764 flops, synchronizers whole. The buffers that placement repair had put on the old shift paths are removed.
+Run 12's tree stage added 3,628 hold cells, and 2,430 of them ended only at scan inputs, on shift paths between registers of different tree leaves, because the stitch stage orders each chain as a serpentine of the placement. Commit 42a5d61 orders the chains again in the tree stage, after balancing and before timing repair (``flow/scan_order.tcl``): the leaves of each clock in a serpentine of their centres, the registers of a leaf together, the clk chains cut to 763 and 764 flops, synchronizers whole. Buffers left driving nothing are then removed, which took the tree builder's dummy loads along with the old shift-path buffers (see run 14 below).
 
 The tree stage of commit 42a5d61 on run 12's placed database (run 13a, 4 threads):
 
@@ -200,3 +200,22 @@ hold WNS at FF after repair               -10.1 ps                +14.8 ps
 ========================================  ======================  ===================
 
 Of the 5,781 shift paths after the new order, 5,023 launch and capture on one leaf, and 1,501 of those still took a hold cell. Their slack before repair is about 13.5 ps at FF (clock-to-QN 28.7 ps against 4.9 ps of hold time and 10 ps of uncertainty), under the repair's 15 ps margin, so one cell each. The margin stays, since it also covers what routing changes on the clock.
+
+Run 14, tree stage against the routed tree
+------------------------------------------
+
+Run 14 (``make signoff`` at e3f04d6) built the tree of run 13a. The tree stage's own report, on its estimate, and ``scripts/clock_report.tcl`` on the final database, with extracted parasitics, both at SS:
+
+=====================================  ==================  ========================
+Figure                                 tree stage          final database
+=====================================  ==================  ========================
+clk insertion                          319.5 ps            320.9 ps
+clk flip-flop skew                     53.8 ps             60.8 ps
+ring_clk insertion                     215.5 ps            223.7 ps
+ring_clk flip-flop skew                43.7 ps             54.1 ps
+SRAMs ahead of their launching regs    7.7 to 44.3 ps      22.1 to 56.5 ps
+=====================================  ==================  ========================
+
+The clk insertion delay now lands within 1.4 ps of the stage's estimate, where run 12's came out 22 ps under it. The skews grew by 7 and 10 ps, from single registers that routing moves: the latest clk register on the final database is a line-buffer hold register, as in the comparison on run 12. ``signoff`` measured a clock latency of 272.9 ps, a skew of 56.8 ps and a clock slew of 53.5 ps (limit 60) on the same database.
+
+The ECO stage still split seven clock nets. One had a sink at 66.1 ps of slew at SS (the packing registers' net, 13.7 um wide, as in run 12). The other six were leaf nets 30 to 92 um wide, which the tree stage's split should have taken. The tree stage skips a net whose loads include a buffer, and the tree builder had hung dummy loads (``clkload*``, BUFx4 and BUFx8) on them. The scan restitch then removed those dummy loads as buffers that drive nothing: 160 of the 162 buffers that its report counts as removed from the old shift paths were dummy loads, and 2 were shift-path buffers. With the loads gone, the ECO stage's split took the nets. The tree's figures above were measured after the removal. The restitch must leave the tree builder's cells alone, and the tree stage's split should look past dummy loads. Neither is changed in this pass, because run 15 repeats run 14's flow up to the ECO stage.

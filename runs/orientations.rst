@@ -17,7 +17,7 @@ ORIENTATIONS  Synthesized cells  Die (um)           Tree stage cells  Hold cells
 8             44,040             246.672 x 138.240  52,137            2,393 (1,550 / 843)      52,586
 ============  =================  =================  ================  =======================  ==============
 
-Count 8 is expected to land 2,586 cells over the plan and count 6 3,118 under it, so 8 is kept. The tree stage of both met its clock window (clk 319.5 ps of insertion and 53.8 ps of skew at 8, 319.9 ps and 50.5 ps at 6, on the stage's estimate) and left no hold miss (FF hold slack +14.8 ps in both).
+Count 8 is expected to land 2,586 cells over the plan and count 6 3,118 under it, so 8 is kept. Run 14 then carried count 8 through routing and the ECO stage with the same flow, and ended at 52,846 placed cells without taps and fill, 2,846 over the plan. The tree stage of both met its clock window (clk 319.5 ps of insertion and 53.8 ps of skew at 8, 319.9 ps and 50.5 ps at 6, on the stage's estimate) and left no hold miss (FF hold slack +14.8 ps in both).
 
 The scan order of the tree stage is what moved the balance. The earlier record (commit dcdbe4c) compared 54,005 cells measured at 8 with 48,400 estimated at 6, when 3,628 hold cells stood in the tree stage at 8, most of them on shift paths between clock-tree leaves. Ordered by leaf, those fell to 2,393, and the count at 8 to 52,137.
 
