@@ -31,6 +31,8 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 14   global route              e3f04d6  -1.6 ps    -3.8 ps    +14.9 ps  0         n/a  n/a        ``clock_tree.rst``, as run 13a
 14   detailed route            e3f04d6  +3.9 ps    0          +11.7 ps  0         0    n/a        ``signoff.rst``
 14   ECO, full reroute         e3f04d6  -4.1 ps    -9.0 ps    +6.3 ps   0         0    7,404 um2  ``signoff.rst``, setup missed
+15   detailed route            abbeeba  +3.9 ps    0          +11.7 ps  0         0    n/a        ``signoff.rst``, as run 14
+15   ECO, full reroute         c8e4945  -1.3 ps    -1.3 ps    +6.0 ps   0         0    7,405 um2  ``signoff.rst``, setup missed
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
@@ -42,3 +44,5 @@ Run 12 rebuilt every stage with ``make signoff`` in an empty build folder at 7b4
 Runs 13a and 13b are trials at 4 threads (``SHP_THREADS=4``), side by side, each in a build folder of its own. Run 13a ran the tree and global-route stages of 42a5d61 on run 12's placed database. Run 13b ran every stage from synthesis to the tree with ORIENTATIONS 6 on a scratch copy of the repository.
 
 Run 14 ran ``make signoff`` in an empty build folder at e3f04d6, in one piece. Its tree and global-route stages gave exactly the figures of run 13a, at 8 threads against 4.
+
+Run 15 ran ``make signoff`` in one piece in an empty build folder, started at abbeeba. Its checkout was moved to c8e4945 (the ECO stage's setup margin) while detailed routing ran, before the ECO stage started, and to 844da25 (``runs/signoff.csv`` from run 14) before the sign-off step. Up to the routed database it repeated run 14 exactly.

@@ -172,3 +172,20 @@ final database               3,960 (2,673 / 1,287)  3,007 (1,901 / 1,106)
 ===========================  =====================  =====================
 
 Run 12's figures were counted afterwards on its tree-stage and final databases, with the same rule. The first figure is the total, and the pair gives scan shift and functional paths.
+
+Fifth full pass
+---------------
+
+Run 15 ran ``make signoff`` in one piece in an empty build folder, with the ECO stage's setup margin raised to 20 ps (commit c8e4945, taken into the run's checkout before its ECO stage started, as ``runs.rst`` describes). Every stage up to the routed database repeated run 14 exactly. The ECO stage split the same seven clock nets, repaired setup to 20 ps and hold to 15 ps (301 cells added and 151 changed, against 299 and 35 in run 14), and routed every net again with 0 markers. Its ``signoff run`` gave:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 208 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL shp (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one failing item is setup at SS in the functional mode, -1.3 ps from ``u_front.u_window.st02_window[70]$_DFF_P_/QN`` to ``u_datapath.st03_kernel_sum[197]$_DFF_P_/D``, 1 of 12,706 endpoints, on the same stage-3 carry-save cone as in run 14. Routing every net again moves these paths by more than 20 ps, so a larger margin is no fix. The next step is a round after the reroute that swaps threshold flavours on the failing paths and keeps the routed wires: a swap of 13 cells to SLVT gave +5.1 ps on run 14's database, but the resizer's swap dropped the wires of the 30 nets on those cells. The item stands in ``signoff/pending``.
+
+Figures of that run: hold slack +6.0 ps (FF), shift setup +330.7 ps, static drop 1.01%, power 66.5 mW (38.6 mW of it in the SRAMs' typical-only Liberty view, an estimate), clock latency 272.9 ps and skew 57.4 ps as ``signoff`` measures them, clock slew 51.7 ps, port skew 26.4 ps, 52,848 placed cells of 7,405.2 um2, utilization 57.8%, wire 346,006 um, 0 DRC markers.
+
+Every project script passed on that database: the clock report (clk 320.9 ps and 61.4 ps, ring_clk 223.9 ps and 54.2 ps, SRAMs 22.8 to 56.8 ps ahead of their launching registers), the stage balance (stages 3 to 11 at 82.2% to 92.3%), the floorplan and routing-layer checks, the SLVT share (11.2%), the scan shift simulation on every chain (764, 764, 763, 763, 763, 763, 763 on ``clk`` and 446 on ``ring_clk``), and the four-state simulation. ``make views`` wrote every view, including the TT model, and read each back. The final database holds 3,009 hold cells, 1,902 of them on scan shift paths.

@@ -8,79 +8,90 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below are from commit 5333ee2, whose flow and RTL built the final database, and the runs recorded in [runs/](runs/runs.rst), the last of them run 12, the third full pass to GDS ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen (see below). A whole `signoff run signoff/shp.toml` on the final database ends in **SIGNOFF PASS**, with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable (29 passed, record included, in the run that `make signoff` made). Every target of the specification that `signoff` does not measure passes the project's own scripts, the clock insertion delay and skew included. ORIENTATIONS is the one item that stands open in `signoff/pending`.
+The figures below are from run 15, a `make signoff` in an empty build folder ([runs/signoff.rst](runs/signoff.rst), fifth full pass). Its `signoff run` ended **SIGNOFF FAIL** on one item, setup at SS, -1.3 ps at one stage-3 endpoint after the ECO stage routed every net again, which stands in `signoff/pending`. The block is therefore not signed off. The other 28 checks passed, record included, and every project script passed. The run started at commit abbeeba, and its checkout was moved to c8e4945 (the ECO stage's setup margin) before its ECO stage and to 844da25 (`runs/signoff.csv` of run 14) before its sign-off step. No stage was rerun by hand, and every stage ran as it would at 844da25. The RTL is frozen (see below). `signoff/pending` holds the one setup item.
 
 Closed:
 
-- Specification, interface, integration notes and design review, with the test or run that covers each review finding (R1 to R13 and S1 to S4).
+- Specification, interface, integration notes and design review, with the test or run that covers each finding (R1 to R13, S1 to S4, and C1 to C4 for the closure of the layout).
 - Bit-exact reference model, RTL and self-checking testbench: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants). The bench also passes on the synthesized and the final netlist.
-- Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. In run 12, `make signoff` rebuilt every stage from synthesis to the GDS in an empty build folder at commit 7b4412b; the ECO stage and the steps after it then ran again under `make` in the same folder at 5333ee2 ([runs/signoff.rst](runs/signoff.rst)). Detailed routing ends with 0 markers and no antenna violation, also after the ECO stage routes every net again.
-- `signoff` passes lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals.
-- Timing at 1.0 GHz in both modes at every corner: setup +6.7 ps at SS, hold +9.4 ps at FF, after the ECO stage split two clock nets with slow sinks, repaired and routed every net again ([runs/signoff.rst](runs/signoff.rst)).
-- Clock distribution: `clk` 315.4 ps of insertion and 61.8 ps of flip-flop skew, `ring_clk` 229.6 ps and 51.0 ps (limits 350 and 80), with the SRAMs clocked 28.9 to 51.8 ps ahead of their launching registers. The tree stage balances each clock gate's and each ungated leaf's registers into a window, and clock nets are routed on M4 to M7 ([runs/clock_tree.rst](runs/clock_tree.rst)).
-- Power grid: static drop 1.04% on VDD and 1.03% on VSS (limit 3%) and no DRC marker, after the M8 mesh moved between the M6 strap pairs ([runs/power_grid.rst](runs/power_grid.rst)).
-- `rtl`: the final netlist matches the RTL register by register (5,854 proved, 8 on random runs), after flops with a constant input of 1 left the RTL ([runs/signoff.rst](runs/signoff.rst)).
-- Hand-off views written from the final database: abstract LEF with the supply pins on M9, netlist, SPEF, SDC for both modes and a Liberty model per corner, each corner in a session of its own.
-- The project's own checks on the final database: clock report, scan shift through all eight chains on the final netlist, stage balance (82.6% to 92.1%), floorplan and routing layers, SLVT share (11.6%), and the four-state reset simulation.
-- CI (`make ci`) passes at commit 5333ee2 in 643 s on this machine, in an empty build folder (run at low priority beside a routing job).
+- Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. Detailed routing ends with 0 markers and no antenna violation, also after the ECO stage routes every net again.
+- `signoff` passes lock, size, structure, design, equiv, bench, coverage, placement, grid, macros, crossings, mutants, gatesim, lvs, parasitics, electrical, corners, power, constrained, clocks, exceptions, sdc, routing, rtl, drc, ir, goals and record.
+- Hold in both modes at every corner (+6.0 ps at FF), and setup at TT and FF and in the shift mode. Setup at SS misses by 1.3 ps at one endpoint (see Open).
+- Clock distribution: `clk` 320.9 ps of insertion and 61.4 ps of flip-flop skew, `ring_clk` 223.9 ps and 54.2 ps (limits 350 and 80). The tree stage estimates clock wire with the capacitance that matches extraction, and its clk insertion came within 1.4 ps (319.5 against 320.9 ps) of the routed tree's ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- Scan chains ordered by clock-tree leaf in the tree stage: 3,009 hold cells (1,902 on shift paths) on the final database against 3,960 in run 12 ([runs/signoff.rst](runs/signoff.rst)).
+- ORIENTATIONS stays at 8, decided on tree-stage layouts of 6 and 8 with the same scripts ([runs/orientations.rst](runs/orientations.rst)).
+- Power grid: static drop 1.00% on VDD and 1.01% on VSS (limit 3%) and no DRC marker ([runs/power_grid.rst](runs/power_grid.rst)).
+- `rtl`: the final netlist matches the RTL register by register (5,854 proved, 8 on random runs).
+- Hand-off views written from the final database and each read back in a fresh OpenROAD, OpenSTA or KLayout session: GDS, abstract LEF with the supply pins on M9, scan-inserted netlist, SPEF, SDC for both modes and a Liberty model for SS, TT and FF, each corner in a session of its own. The port timing of each model is set against the budgets in [doc/integration.rst](doc/integration.rst).
+- The project's own checks on the final database: clock report, scan shift through all eight chains on the final netlist, stage balance (82.2% to 92.3%), floorplan and routing layers, SLVT share (11.2%), and the four-state reset simulation.
+- CI (`make ci`) passes at commit 1237617 in 653 s on this machine, in an empty build folder.
 
 Open:
 
-- `make signoff` has not run in one piece at the final commit: its run at 7b4412b rebuilt every stage in an empty folder and failed sign-off on clock slew, and the ECO stage and the later steps ran again at 5333ee2 in the same folder.
-- The clock tree is balanced on the tree stage's M5 wire estimate, which routing on M4 to M7 beat by 22 ps in run 12; the leaf nets routed there can wander (88 um of wire on a net 13.7 um wide), which the ECO stage meets by splitting them; and the ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
-- ORIENTATIONS stays at 8 (in `signoff/pending`), although 6 would bring the final cell count nearer 50,000 ([runs/orientations.rst](runs/orientations.rst)).
-- Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME (an argument from the update sequence: no proof of it is held or run in this repository); an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof.
+- Setup at SS misses by 1.3 ps at one stage-3 carry-save endpoint in run 15 (`signoff/pending`). Routing every net again in the ECO stage moved these paths by more than the repair's 20 ps margin. A threshold swap after the reroute that keeps the routed wires is the next step ([runs/signoff.rst](runs/signoff.rst)).
+- `make signoff` has not given SIGNOFF PASS in one piece at one commit. Run 15 ran in one piece, with its checkout moved to the ECO margin's commit before its ECO stage.
+- The ECO stage still splits clock nets: seven in runs 14 and 15. Six are leaf nets that lost the tree builder's dummy loads when the tree stage's scan restitch removed buffers that drive nothing (160 of the 162 it removed were dummy loads), after the tree stage's own split had skipped them for those loads. The ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs.
+- 1,902 of the final database's hold cells sit on scan shift paths, most of them between registers of one leaf, whose hold slack before repair (about 13.5 ps at FF) falls under the repair's 15 ps margin.
+- Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
 - The `rtl` check rests 8 of 5,862 registers on 64 random runs of 20,000 cycles rather than a proof.
+- The SRAM has a typical-only Liberty view, read at every corner with a derate, so the SRAM paths' timing, the SRAM clock offsets and the SRAM share of the power are estimates.
 
 ## Targets
 
-All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the last whole sign-off run of [runs/signoff.rst](runs/signoff.rst), on the final database of run 12 (ECO stage of 5333ee2), and the scripts' figures from the same database.
+All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of run 15, and the scripts' figures from the same database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup | 1.0 GHz | WNS +6.7 ps (routed +1.0 ps, repaired by the ECO stage) | signoff |
-| Hold, every corner | met | +9.4 ps at FF | signoff |
-| Ring clock, scan shift | 100 MHz each | shift setup +215.1 ps at SS; ring paths met | signoff |
+| Pixel clock, setup | 1.0 GHz | WNS -1.3 ps, 1 of 12,706 endpoints (open) | signoff |
+| Hold, every corner | met | +6.0 ps at FF | signoff |
+| Ring clock, scan shift | 100 MHz each | shift setup +330.7 ps at SS; ring paths met | signoff |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | signoff sdc |
-| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 24.6 ps | signoff sdc, clocks |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 26.4 ps | signoff sdc, clocks |
 | Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | bench |
 | Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | bench |
-| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.6% to 92.1% on the final database | stage balance script |
-| Clock insertion | at most 350 ps | 315.4 ps (clk), 229.6 ps (ring_clk) | clock report |
-| Clock skew | at most 80 ps | 61.8 ps (clk), 51.0 ps (ring_clk) | clock report |
-| Outline | about 1.8:1 at 54% | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um | floorplan check |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.2% to 92.3% on the final database | stage balance script |
+| Clock insertion | at most 350 ps | 320.9 ps (clk), 223.9 ps (ring_clk) | clock report |
+| Clock skew | at most 80 ps | 61.4 ps (clk), 54.2 ps (ring_clk) | clock report |
+| Clock slew | at most 60 ps | 51.7 ps at TT (signoff's latency 272.9 ps, skew 57.4 ps) | signoff clocks |
+| Outline | about 1.8:1 at 54%, die at most 34,100 um2 | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um (34,099.9 um2) | floorplan check, signoff goals |
 | Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | routing-layer check, signoff routing |
-| Static IR drop | 3% a rail, 2 mW an SRAM | 1.04% VDD, 1.03% VSS | signoff ir |
-| SLVT share | at most 35% | 11.6% | SLVT share script |
-| Size | about 50,000 cells | 54,005 cells without taps and fill, 7,536.8 um2 | signoff placement |
+| Static IR drop | 3% a rail, 2 mW an SRAM | 1.00% on VDD and 1.01% on VSS | signoff ir |
+| SLVT share | at most 35% | 11.2% | SLVT share script |
+| Size | about 50,000 placed cells | 52,848 placed standard cells without taps and fill, 7,405.2 um2 | signoff placement |
+| Power | (no limit) | 66.5 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
+
+## Release 1.0
+
+Release 1.0 is not made. It needs a SIGNOFF PASS from a `make signoff` of the release commit, and run 15 missed setup by 1.3 ps at one endpoint. The hand-off views of run 15 were written and each was read back. The open items are listed under Status.
 
 ## Build and test
 
-The project needs these tools on the PATH: `signoff` (the sign-off command, required for every check of the design), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, and KLayout's Python module under `$PYTHON_EXE`. `$FLOW_HOME` must point at OpenROAD-flow-scripts with its asap7 platform, whose cell and fakeram views the flow reads in place.
+The project needs these tools on the PATH: `signoff` (the sign-off command, required for every check of the design, whose SDC helper `/opt/signoff/sdc.tcl` the constraints source), Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`, for the read-back of the views), Verilator, Icarus Verilog, and KLayout's Python module under `$PYTHON_EXE`. `$FLOW_HOME` must point at OpenROAD-flow-scripts with its asap7 platform, whose cell and fakeram views the flow reads in place.
 
 The test command is:
 
     make ci
 
-It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check, `signoff run --early` and the floorplan check, stitches and shifts the scan chains, and runs the four-state reset simulation. It takes about 10 to 15 minutes. `.ci/run` installs what is missing and calls it.
+It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 653 s at commit 1237617 on this machine. `.ci/run` installs what is missing and calls it.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make route`, `make final` | Layout from synthesis to the routed database and the GDS, one stage a checkpoint under `build/` |
-| `make signoff` | Everything from a clean build to GDS, the hand-off views, `signoff run`, and the project's own checks |
-| `make views` | Abstract LEF, netlist, SPEF, SDC per mode and Liberty per corner |
+| `make signoff` | Everything from a clean build to GDS, `signoff run`, the hand-off views and the project's own checks, each step run even after another fails |
+| `make views` | Abstract LEF, netlist, SPEF, SDC per mode and Liberty for SS, TT and FF, each read back in a fresh session, and the models' port timing against the budgets |
 | `make picture PICTURE_DB=...` | A PNG of a database |
 | `make clock-report`, `stage-balance-final`, `check-floorplan-final`, `vt-share`, `check-layers`, `scan-sim`, `xprop` | The project's own checks of the targets that `signoff` does not measure |
 
-`build/` is a scratch folder, and every stage is redone when the content of its inputs changes.
+`build/` is a scratch folder. Each stage is redone when the content of an input that its stamp lists changes. The stamps do not list the scan-port SDC (except the ECO stage's), the kit's RC settings or the sign-off command's SDC helper, so run `make clean` after changing one of those.
 
 ## RTL freeze
 
-The RTL is frozen from this landing on. A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. The figures for the outline, from the floorplan stage of the frozen RTL:
+The RTL is frozen from commit 5403eae on. A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. The figures for the outline, from the floorplan stage of the frozen RTL:
 
 | Item | Value |
 |---|---|
@@ -104,4 +115,6 @@ One RTL change followed the freeze. Commit af1966a gives the constant bits of th
 | `constraints/` | SDC by mode: `func` (with the scan ports in a second file) and `shift` |
 | `flow/`, `scripts/` | Flow stages and the project's own checks |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
+| `designs/` | The design's description for the flow and `signoff` (top, files, clocks, bench) |
+| `.ci/` | The CI entry point, which installs what is missing and runs `make ci` |
 | `runs/` | Runs table and records with pictures and report excerpts |
