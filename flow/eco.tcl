@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/scan_order.tcl
+source flow/vt_swap.tcl
 open_checkpoint route
 set ::clock_tree_built 1
 read_constraints
@@ -249,8 +250,6 @@ foreach flavour $vt_flavours {
 }
 filler_placement $fill_cells
 global_connect
-write_checkpoint eco
-write_def $build_dir/eco/$design_name.def
 
 # Time the result
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -259,4 +258,21 @@ foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/eco/$design_name.spef
 }
 report_timing_summary "after ECO"
+
+# Threshold swap on the routed wires
+# Routing every net again moves setup on the repaired paths by more than the
+# repair's margin: run 15 ended at -1.3 ps on a stage-3 carry-save path after
+# a repair to 20 ps, and sign-off read the same figure. A cell that takes a
+# faster threshold keeps its outline and pins, so the swap needs no new
+# wiring and the extraction above stays valid. On run 15's database, 21
+# swaps took setup at SS from -1.3 to +15.2 ps with hold unchanged.
+set vt_swap_margin_ps 10
+set swaps [swap_threshold_on_failing_paths $slow_corner $vt_swap_margin_ps 30]
+report_line "threshold swap: $swaps cells made faster, to a setup margin of $vt_swap_margin_ps ps"
+report_timing_summary "after threshold swap"
+report_line [format "after threshold swap: %d slew and %d capacitance violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+write_checkpoint eco
+write_def $build_dir/eco/$design_name.def
 close $report

@@ -75,7 +75,12 @@ proc remove_unloaded_buffers {} {
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
         continue
       }
-      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      # Clock buffers stay, and so do the tree builder's dummy loads (clkload*),
+      # which drive nothing but balance their leaf nets: run 15's restitch
+      # removed 160 of them, and the ECO stage then split six of those nets.
+      set input [[$inst findITerm A] getNet]
+      if {($output ne "NULL" && [$output getSigType] eq "CLOCK")
+          || ($input ne "NULL" && [$input getSigType] eq "CLOCK")} {
         continue
       }
       odb::dbInst_destroy $inst

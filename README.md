@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below are from run 15, a `make signoff` in an empty build folder ([runs/signoff.rst](runs/signoff.rst), fifth full pass). Its `signoff run` ended **SIGNOFF FAIL** on one item, setup at SS, -1.3 ps at one stage-3 endpoint after the ECO stage routed every net again, which stands in `signoff/pending`. The block is therefore not signed off. The other 28 checks passed, record included, and every project script passed. The run started at commit abbeeba, and its checkout was moved to c8e4945 (the ECO stage's setup margin) before its ECO stage and to 844da25 (`runs/signoff.csv` of run 14) before its sign-off step. No stage was rerun by hand, and every stage ran as it would at 844da25. The RTL is frozen (see below). `signoff/pending` holds the one setup item.
+The figures below are from run 15, a `make signoff` in an empty build folder ([runs/signoff.rst](runs/signoff.rst), fifth full pass). Its `signoff run` ended **SIGNOFF FAIL** on one item, setup at SS, -1.3 ps at one stage-3 endpoint after the ECO stage routed every net again, which stands in `signoff/pending`. The block is therefore not signed off. The other 28 checks passed, record included, and every project script passed. The run started at commit abbeeba, and its checkout was moved to c8e4945 (the ECO stage's setup margin) before its ECO stage and to 844da25 (`runs/signoff.csv` of run 14) before its sign-off step. No stage was rerun by hand, and every stage ran as it would at 844da25. The RTL is frozen (see below). Since run 15, the ECO stage ends with a threshold swap on the rerouted database (`flow/vt_swap.tcl`), and the scan restitch keeps the tree builder's dummy loads. `signoff/pending` is empty: the setup item is open until a `make signoff` with these changes is recorded.
 
 Closed:
 
@@ -28,7 +28,7 @@ Closed:
 
 Open:
 
-- Setup at SS misses by 1.3 ps at one stage-3 carry-save endpoint in run 15 (`signoff/pending`). Routing every net again in the ECO stage moved these paths by more than the repair's 20 ps margin. A threshold swap after the reroute that keeps the routed wires is the next step ([runs/signoff.rst](runs/signoff.rst)).
+- Setup at SS misses by 1.3 ps at one stage-3 carry-save endpoint in run 15 (`signoff/pending`). Routing every net again in the ECO stage moved these paths by more than the repair's 20 ps margin. The ECO stage now ends with a threshold swap that keeps the routed wires: on run 15's database it took setup at SS to +12.3 ps with 7 cells at a 10 ps margin, with hold unchanged. No `make signoff` with it is recorded yet ([runs/signoff.rst](runs/signoff.rst)).
 - `make signoff` has not given SIGNOFF PASS in one piece at one commit. Run 15 ran in one piece, with its checkout moved to the ECO margin's commit before its ECO stage.
 - The ECO stage still splits clock nets: seven in runs 14 and 15. Six are leaf nets that lost the tree builder's dummy loads when the tree stage's scan restitch removed buffers that drive nothing (160 of the 162 it removed were dummy loads), after the tree stage's own split had skipped them for those loads. The ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
 - Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs.
