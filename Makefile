@@ -91,7 +91,7 @@ $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/global_route/shp.odb flow/route.t
   $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
 	$(write_stamp)
 
-$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/shp.odb flow/eco.tcl flow/scan_order.tcl flow/vt_swap.tcl constraints/shp_func.sdc \
+$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/shp.odb flow/eco.tcl flow/eco_swap.tcl flow/scan_order.tcl flow/vt_swap.tcl constraints/shp_func.sdc \
   constraints/shp_func_scan.sdc \
   $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
 	$(write_stamp)
@@ -138,6 +138,7 @@ $(BUILD_DIR)/route/shp.odb: $(BUILD_DIR)/route/inputs.sha256
 
 $(BUILD_DIR)/eco/shp.odb: $(BUILD_DIR)/eco/inputs.sha256
 	$(OPENROAD) -log $(@D)/eco.log flow/eco.tcl 2>&1 | $(PROGRESS)
+	$(OPENROAD) -log $(@D)/eco_swap.log flow/eco_swap.tcl 2>&1 | $(PROGRESS)
 
 $(BUILD_DIR)/final/shp.odb: $(BUILD_DIR)/final/inputs.sha256
 	$(OPENROAD) -log $(@D)/final.log flow/final.tcl 2>&1 | $(PROGRESS)

@@ -64,6 +64,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $capacitan
     && [dict size $slow_clock_nets] == 0} {
   report_line "nothing to fix, routed database copied through unchanged"
   close $report
+  close [open $build_dir/eco/threshold_swaps.txt w]
   file copy -force $route_db $build_dir/eco/$design_name.odb
   file copy -force $build_dir/route/$design_name.def $build_dir/eco/$design_name.def
   # A copy keeps the routed files' dates, older than this stage's input
@@ -250,8 +251,14 @@ foreach flavour $vt_flavours {
 }
 filler_placement $fill_cells
 global_connect
+write_checkpoint eco
+write_def $build_dir/eco/$design_name.def
 
 # Time the result
+# extract_parasitics drops the routed wires' patches in this session, so
+# the database and the DEF are written above, before it. In run 16, written
+# after it, the database lost its min-area patches, and sign-off's routing,
+# drc and lvs checks failed.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco/$design_name.spef
 foreach corner [list $slow_corner $fast_corner] {
@@ -264,15 +271,20 @@ report_timing_summary "after ECO"
 # repair's margin: run 15 ended at -1.3 ps on a stage-3 carry-save path after
 # a repair to 20 ps, and sign-off read the same figure. A cell that takes a
 # faster threshold keeps its outline and pins, so the swap needs no new
-# wiring and the extraction above stays valid. On run 15's database, 21
-# swaps took setup at SS from -1.3 to +15.2 ps with hold unchanged.
+# wiring and the extraction above stays valid. On run 15's database, 7 swaps
+# at this margin took setup at SS from -1.3 to +12.3 ps with hold unchanged.
+# The swaps are timed here and written to a list, which flow/eco_swap.tcl
+# applies to the database written above, whose wires keep their patches.
 set vt_swap_margin_ps 10
-set swaps [swap_threshold_on_failing_paths $slow_corner $vt_swap_margin_ps 30]
+set swap_list [swap_threshold_on_failing_paths $slow_corner $vt_swap_margin_ps 30]
+set swaps [llength $swap_list]
+set swap_file [open $build_dir/eco/threshold_swaps.txt w]
+foreach swap $swap_list {
+  puts $swap_file $swap
+}
+close $swap_file
 report_line "threshold swap: $swaps cells made faster, to a setup margin of $vt_swap_margin_ps ps"
 report_timing_summary "after threshold swap"
 report_line [format "after threshold swap: %d slew and %d capacitance violations" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-
-write_checkpoint eco
-write_def $build_dir/eco/$design_name.def
 close $report

@@ -11,6 +11,10 @@
 # that path one threshold faster. Registers and clock cells are left alone.
 # Rounds stop once the worst setup slack reaches the margin, when no path has
 # a cell left to swap, or after max_rounds. Sourced by flow/eco.tcl.
+#
+# extract_parasitics drops the routed wires' patches from the session's
+# database, so the swaps are listed and applied by flow/eco_swap.tcl to the
+# database that the ECO stage wrote before extracting.
 
 # The master one threshold faster, or "" if there is none
 proc faster_threshold {master_name} {
@@ -57,10 +61,11 @@ proc path_stage_delays {pins} {
   return [lsort -real -decreasing -index 1 $stages]
 }
 
-# Swap until setup at the corner reaches margin_ps. Returns the swaps made.
+# Swap until setup at the corner reaches margin_ps. Returns the swaps made,
+# each as {instance from_master to_master}, in order.
 proc swap_threshold_on_failing_paths {corner margin_ps max_rounds} {
   set block [ord::get_db_block]
-  set swaps 0
+  set swaps {}
   for {set round 1} {$round <= $max_rounds} {incr round} {
     set worst [worst_slack -max -corner $corner]
     if {$worst >= $margin_ps} {
@@ -99,6 +104,7 @@ proc swap_threshold_on_failing_paths {corner margin_ps max_rounds} {
     dict for {name choice} $chosen {
       lassign $choice from to delay path_slack
       replace_cell $name [lindex [get_lib_cells */$to] 0]
+      lappend swaps [list $name $from $to]
       report_line [format "threshold swap round %d: %s %s to %s (stage %.1f ps, path slack %.1f ps)" \
         $round $name $from $to $delay $path_slack]
     }
@@ -107,7 +113,6 @@ proc swap_threshold_on_failing_paths {corner margin_ps max_rounds} {
         $round $path_count $worst]
       break
     }
-    incr swaps [llength $swapped]
   }
   return $swaps
 }

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below are from run 15, a `make signoff` in an empty build folder ([runs/signoff.rst](runs/signoff.rst), fifth full pass). Its `signoff run` ended **SIGNOFF FAIL** on one item, setup at SS, -1.3 ps at one stage-3 endpoint after the ECO stage routed every net again, which stands in `signoff/pending`. The block is therefore not signed off. The other 28 checks passed, record included, and every project script passed. The run started at commit abbeeba, and its checkout was moved to c8e4945 (the ECO stage's setup margin) before its ECO stage and to 844da25 (`runs/signoff.csv` of run 14) before its sign-off step. No stage was rerun by hand, and every stage ran as it would at 844da25. The RTL is frozen (see below). Since run 15, the ECO stage ends with a threshold swap on the rerouted database (`flow/vt_swap.tcl`), and the scan restitch keeps the tree builder's dummy loads. `signoff/pending` is empty: the setup item is open until a `make signoff` with these changes is recorded.
+The figures below are from run 15, a `make signoff` in an empty build folder ([runs/signoff.rst](runs/signoff.rst), fifth full pass). Its `signoff run` ended **SIGNOFF FAIL** on one item, setup at SS, -1.3 ps at one stage-3 endpoint after the ECO stage routed every net again, which stands in `signoff/pending`. The block is therefore not signed off. The other 28 checks passed, record included, and every project script passed. The run started at commit abbeeba, and its checkout was moved to c8e4945 (the ECO stage's setup margin) before its ECO stage and to 844da25 (`runs/signoff.csv` of run 14) before its sign-off step. No stage was rerun by hand, and every stage ran as it would at 844da25. The RTL is frozen (see below). Since run 15, the ECO stage ends with a threshold swap on the rerouted database (`flow/vt_swap.tcl`, applied by `flow/eco_swap.tcl` to the database written before extraction), and the scan restitch keeps the tree builder's dummy loads. Run 16 (47baa12) passed setup with it but wrote its ECO database after extraction, which dropped the wires' patches, and failed routing, drc and lvs; the write order is fixed for the next run. `signoff/pending` is empty: the setup item is open until a `make signoff` with these changes is recorded.
 
 Closed:
 
