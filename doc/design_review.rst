@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, S1 to S4 from a second review of the plan, and C1 to C4 from a reading of the layout flow and its run records after run 12.
+The plan was reviewed against the requirements alone. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, S1 to S4 from a second review of the plan, C1 to C4 from a reading of the layout flow and its run records after run 12, and C5 and C6 from runs 15 and 16.
 
 .. list-table::
    :header-rows: 1
@@ -100,20 +100,30 @@ The plan was reviewed against the requirements alone. Each finding below came wi
    * - C1
      - The tree stage balanced clk on M5's layer values while the clock nets route on M4 to M7, and run 12's routed tree came out 22 ps earlier than the stage's estimate (315.4 against 337.5 ps). A leaf net of 13.7 um took 88 um of wire and broke the clock slew limit, and the ECO stage split it and timed the split without its wire.
      - serious
-     - The tree stage estimates clock wires with M5's resistance and the capacitance that matches the extraction of routed clock nets (0.137 fF/um), and balances into 270 to 325 ps. In run 14 the stage's clk insertion came within 1.4 ps of the routed tree's (319.5 against 320.9 ps), and the skew within 7 ps. The ECO stage still split seven clock nets there, six of them because the scan restitch had removed the tree builder's dummy loads from them, which stays open. The clock nets keep their layer range (M4 to M7) and the tree's spacing rule. A global route of the clock nets alone ahead of the rest (``set_nets_to_route``) and guides that keep leaf nets off the SRAMs were not tried, and stay open.
+     - The tree stage estimates clock wires with M5's resistance and the capacitance that matches the extraction of routed clock nets (0.137 fF/um), and balances into 270 to 325 ps. In run 14 the stage's clk insertion came within 1.4 ps of the routed tree's (319.5 against 320.9 ps), and the skew within 7 ps. The ECO stage split seven clock nets in runs 14 and 15, six of them because the scan restitch had removed the tree builder's dummy loads. The restitch keeps them from 47baa12 on, and runs 16 and 17 split two: the packing registers' net for a sink over 55 ps of slew at SS, and a stage-8 leaf 30.0 um wide. The ECO stage still times a net it splits without its new wire. The clock nets keep their layer range (M4 to M7) and the tree's spacing rule. A global route of the clock nets alone ahead of the rest (``set_nets_to_route``) and guides that keep leaf nets off the SRAMs were not tried, and stay open.
      - runs 13a, 14 and 15 (tree stage against the routed clock report, ``runs/clock_tree.rst``)
    * - C2
      - Run 12's tree stage added 3,628 hold cells, 2,430 of them on scan shift paths between registers of different tree leaves, because each chain was a placement serpentine.
      - minor
-     - The tree stage orders each chain by tree leaf before hold repair, with the clk chains within one flop of each other. Hold cells at the tree stage fell to 2,393 (1,550 on shift paths) on the same placement, and on the final database of run 14 to 3,007 against run 12's 3,960.
+     - The tree stage orders each chain by tree leaf before hold repair, with the clk chains within one flop of each other. Hold cells at the tree stage fell to 2,393 (1,550 on shift paths) on the same placement, and on the final database of run 14 to 3,007 against run 12's 3,960 (run 17: 3,073, 1,910 of them on shift paths, with the tree builder's dummy loads kept).
      - runs 13a, 14 and 15, scan shift simulation on every chain
    * - C3
      - ORIENTATIONS was kept at 8 against an estimate that 6 would land nearer 50,000 cells, from a count at 6 that was scaled, not laid out.
      - minor
-     - Counts 6 and 8 were laid out through the tree and hold repair with the same scripts. Count 8 is expected 2,586 cells over the plan and 6 3,118 under, so 8 stays. Run 14 ended at 52,846 cells.
+     - Counts 6 and 8 were laid out through the tree and hold repair with the same scripts. Count 8 is expected 2,586 cells over the plan and 6 3,118 under, so 8 stays. Run 14 ended at 52,846 cells, and run 17, with the tree builder's dummy loads kept, at 53,074.
      - runs 13a and 13b (``runs/orientations.rst``)
    * - C4
      - The README cited a proof for one surviving mutant that the repository neither holds nor runs.
      - minor
      - The README gives the argument as reasoning, beside the random runs against the model.
      - none (a document fix)
+   * - C5
+     - The ECO stage repairs setup on the routed parasitics and then routes every net again, which moved the stage-3 carry-save paths by more than the repair's margin: -4.1 ps after a 10 ps margin in run 14, and -1.3 ps after 20 ps in run 15, both read the same by sign-off.
+     - serious
+     - After the reroute and its extraction, the ECO stage moves the largest-delay logic cell of each path below 10 ps one threshold faster, in rounds (``flow/vt_swap.tcl``). The cells keep outline and pins, so no wire changes. The swaps are listed and applied to the database written before the extraction (``flow/eco_swap.tcl``). Run 16 swapped 4 cells, from +4.3 to +11.9 ps at SS; run 17 swapped 9, from +0.5 to +10.7 ps, and signed off.
+     - runs 16 and 17 (``runs/signoff.rst``)
+   * - C6
+     - The ECO stage of 47baa12 wrote its database after extract_parasitics, which drops the routed wires' patches from the session. Run 16's sign-off then failed routing (15,876 Min_Area markers on M2, among others), drc and lvs, while slack passed.
+     - serious
+     - The stage writes before the extraction again, and applies the threshold swaps from their list in a second session, which checks each instance's old master and that every connected signal net keeps a wire. That script was seen to fail on a list with a wrong old master.
+     - run 17 (routing, drc and lvs pass), and the script's own fail case

@@ -219,3 +219,22 @@ SRAMs ahead of their launching regs    7.7 to 44.3 ps      22.1 to 56.5 ps
 The clk insertion delay now lands within 1.4 ps of the stage's estimate, where run 12's came out 22 ps under it. The skews grew by 7 and 10 ps, from single registers that routing moves: the latest clk register on the final database is a line-buffer hold register, as in the comparison on run 12. ``signoff`` measured a clock latency of 272.9 ps, a skew of 56.8 ps and a clock slew of 53.5 ps (limit 60) on the same database.
 
 The ECO stage still split seven clock nets. One had a sink at 66.1 ps of slew at SS (the packing registers' net, 13.7 um wide, as in run 12). The other six were leaf nets 30 to 92 um wide, which the tree stage's split should have taken. The tree stage skips a net whose loads include a buffer, and the tree builder had hung dummy loads (``clkload*``, BUFx4 and BUFx8) on them. The scan restitch then removed those dummy loads as buffers that drive nothing: 160 of the 162 buffers that its report counts as removed from the old shift paths were dummy loads, and 2 were shift-path buffers. With the loads gone, the ECO stage's split took the nets. The tree's figures above were measured after the removal. The restitch must leave the tree builder's cells alone, and the tree stage's split should look past dummy loads. Neither is changed in this pass, because run 15 repeats run 14's flow up to the ECO stage.
+
+Runs 16 and 17, dummy loads kept
+--------------------------------
+
+From 47baa12 the scan restitch leaves every buffer whose input is a clock net, so the tree builder's dummy loads stay: the tree stage removed 2 buffers of the old shift paths instead of 162, and kept 52,302 cells without taps against 52,137. The tree stage's figures moved by tenths of a ps (clk 319.7 ps and 53.5 ps, ring_clk 215.5 ps and 43.4 ps). The ECO stage split two clock nets in runs 16 and 17 instead of seven: the packing registers' net, 13.7 um wide, for a sink at 63.2 ps of slew at SS, and a stage-8 leaf (``clknet_3_7_0_u_datapath.clock_st08``) of exactly 30.0 um.
+
+The tree stage's estimate against ``scripts/clock_report.tcl`` on run 17's final database, both at SS:
+
+=====================================  ==================  ========================
+Figure                                 tree stage          final database
+=====================================  ==================  ========================
+clk insertion                          319.7 ps            337.5 ps
+clk flip-flop skew                     53.5 ps             77.1 ps
+ring_clk insertion                     215.5 ps            224.0 ps
+ring_clk flip-flop skew                43.4 ps             56.0 ps
+SRAMs ahead of their launching regs    7.9 to 44.4 ps      26.5 to 70.5 ps
+=====================================  ==================  ========================
+
+Both clocks pass the clock report's limits (350 ps and 80 ps), but the clk tree came out 17.8 ps later and 23.6 ps wider than the estimate, where run 14's matched it within 1.4 ps. The latest register is a line-buffer hold register (``gen_side[1].hold_register[91]``), as in runs 12 and 14, and the earliest a queued-line register at 260.4 ps. ``signoff`` measured a clock latency of 276.2 ps, a skew of 72.3 ps and a clock slew of 52.0 ps on the same database. The cause of the later hold registers was not traced in this pass, so the first item of the closure stays open.

@@ -33,6 +33,16 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 14   ECO, full reroute         e3f04d6  -4.1 ps    -9.0 ps    +6.3 ps   0         0    7,404 um2  ``signoff.rst``, setup missed
 15   detailed route            abbeeba  +3.9 ps    0          +11.7 ps  0         0    n/a        ``signoff.rst``, as run 14
 15   ECO, full reroute         c8e4945  -1.3 ps    -1.3 ps    +6.0 ps   0         0    7,405 um2  ``signoff.rst``, setup missed
+16   clock tree                47baa12  -0.4 ps    -0.6 ps    +14.8 ps  n/a       n/a  n/a        ``clock_tree.rst``, dummy loads kept
+16   global route              47baa12  -2.1 ps    -11.4 ps   +12.7 ps  0         n/a  n/a        ``signoff.rst``
+16   detailed route            47baa12  -1.5 ps    -1.5 ps    -2.5 ps   0         0    n/a        ``signoff.rst``
+16   ECO, full reroute         47baa12  +4.3 ps    0          +4.9 ps   0         0    n/a        ``signoff.rst``, before the swap
+16   ECO, threshold swap       47baa12  +11.9 ps   0          +4.9 ps   0         0    7,433 um2  ``signoff.rst``, patches lost
+17   clock tree                ee7c3a1  -0.4 ps    -0.6 ps    +14.8 ps  n/a       n/a  n/a        as run 16, at 14 threads
+17   global route              ee7c3a1  -2.1 ps    -11.4 ps   +12.7 ps  0         n/a  n/a        as run 16
+17   detailed route            ee7c3a1  -1.1 ps    -1.1 ps    -2.8 ps   0         0    n/a        ``signoff.rst``
+17   ECO, full reroute         ee7c3a1  +0.5 ps    0          +4.9 ps   0         0    n/a        ``signoff.rst``, before the swap
+17   ECO, threshold swap       ee7c3a1  +10.7 ps   0          +4.9 ps   0         0    7,435 um2  ``signoff.rst``, SIGNOFF PASS
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
@@ -46,3 +56,7 @@ Runs 13a and 13b are trials at 4 threads (``SHP_THREADS=4``), side by side, each
 Run 14 ran ``make signoff`` in an empty build folder at e3f04d6, in one piece. Its tree and global-route stages gave exactly the figures of run 13a, at 8 threads against 4.
 
 Run 15 ran ``make signoff`` in one piece in an empty build folder, started at abbeeba. Its checkout was moved to c8e4945 (the ECO stage's setup margin) while detailed routing ran, before the ECO stage started, and to 844da25 (``runs/signoff.csv`` from run 14) before the sign-off step. Up to the routed database it repeated run 14 exactly.
+
+Run 16 ran ``make signoff`` in one piece in an empty build folder at 47baa12. Its ECO stage wrote the database after the extraction, which lost the routed wires' patches, and its sign-off failed routing, drc and lvs (``signoff.rst``). Its make run was stopped during the project checks, after the edit for ee7c3a1 had made make start the ECO stage again in its folder; that restart wrote nothing but empty logs.
+
+Run 17 ran ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at ee7c3a1, and no flow, script, constraint or RTL file changed until every step had ended (documents were edited while its last checks ran). Its stages up to global routing gave exactly the figures of run 16 at 8 threads. Detailed routing at 14 threads differed slightly from run 16's. Its ``signoff run`` ended SIGNOFF PASS (``signoff.rst``).

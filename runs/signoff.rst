@@ -189,3 +189,85 @@ The one failing item is setup at SS in the functional mode, -1.3 ps from ``u_fro
 Figures of that run: hold slack +6.0 ps (FF), shift setup +330.7 ps, static drop 1.01%, power 66.5 mW (38.6 mW of it in the SRAMs' typical-only Liberty view, an estimate), clock latency 272.9 ps and skew 57.4 ps as ``signoff`` measures them, clock slew 51.7 ps, port skew 26.4 ps, 52,848 placed cells of 7,405.2 um2, utilization 57.8%, wire 346,006 um, 0 DRC markers.
 
 Every project script passed on that database: the clock report (clk 320.9 ps and 61.4 ps, ring_clk 223.9 ps and 54.2 ps, SRAMs 22.8 to 56.8 ps ahead of their launching registers), the stage balance (stages 3 to 11 at 82.2% to 92.3%), the floorplan and routing-layer checks, the SLVT share (11.2%), the scan shift simulation on every chain (764, 764, 763, 763, 763, 763, 763 on ``clk`` and 446 on ``ring_clk``), and the four-state simulation. ``make views`` wrote every view, including the TT model, and read each back. The final database holds 3,009 hold cells, 1,902 of them on scan shift paths.
+
+Sixth full pass
+---------------
+
+Run 16 ran ``make signoff`` in one piece in an empty build folder at commit 47baa12, which added the threshold swap at the end of the ECO stage (``flow/vt_swap.tcl``) and kept the tree builder's dummy loads through the scan restitch. The tree stage kept 160 more cells than in run 15 (52,302 against 52,137 without taps, with 2 shift-path buffers removed instead of 162), and routing ended with 0 markers at -1.5 ps of setup at SS and -2.5 ps of hold at FF. The ECO stage split two clock nets instead of seven (``clock_tree.rst``), repaired, routed every net again with 0 markers, and then swapped four cells, each on a path below the 10 ps margin:
+
+.. code-block:: text
+
+   eco: after ECO SS: setup WNS 4.3 ps, TNS 0.0 ps, hold WNS 36.8 ps
+   eco: threshold swap round 1: _70215_ XOR2x2_ASAP7_75t_R to XOR2x2_ASAP7_75t_L (stage 48.4 ps, path slack 4.3 ps)
+   eco: threshold swap round 1: _54775_ XNOR2x2_ASAP7_75t_R to XNOR2x2_ASAP7_75t_L (stage 56.2 ps, path slack 5.4 ps)
+   eco: threshold swap round 1: _64039_ XNOR2x2_ASAP7_75t_R to XNOR2x2_ASAP7_75t_L (stage 58.5 ps, path slack 8.9 ps)
+   eco: threshold swap round 2: _54981_ XNOR2x2_ASAP7_75t_R to XNOR2x2_ASAP7_75t_L (stage 69.3 ps, path slack 8.9 ps)
+   eco: after threshold swap SS: setup WNS 11.9 ps, TNS 0.0 ps, hold WNS 36.8 ps
+   eco: after threshold swap FF: setup WNS 264.8 ps, TNS 0.0 ps, hold WNS 4.9 ps
+
+Its ``signoff run`` gave:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 133 s
+   FAIL  lvs          6 of 7 items passed, 217 s
+   FAIL  drc          2 of 8 items passed, 435 s
+   FAIL  routing      5 of 19 items passed, 497 s
+   SIGNOFF FAIL shp (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff`` read setup +11.9 ps at SS and hold +4.9 ps at FF, the ECO stage's own figures. The three failures have one cause, which the routing check names in a note: "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it". Commit 47baa12 had moved the ECO stage's write after its extraction, so that the written database would hold the swaps, and the database lost the routed wires' patches. The routing check then found 15,876 Min_Area markers on M2 and 4,080 Corner_Spacing markers on M3 among others, the drc check 20,629 of V1.M2.EN.2 among others, and the lvs check 7 shapes of the database missing from the GDS. Commit ee7c3a1 writes the database before the extraction again, as the stage did up to run 15, lists the swaps in ``build/eco/threshold_swaps.txt``, and applies the list to the written database in a second session (``flow/eco_swap.tcl``), which checks each instance's old master and that every connected signal net keeps its wire. The script was seen to fail on a list that names the wrong old master.
+
+Figures of that run: hold slack +4.9 ps (FF), power 66.9 mW (38.6 mW of it in the SRAMs' typical-only Liberty view, an estimate), clock latency 275.1 ps and skew 71.9 ps as ``signoff`` measures them, clock slew 52.1 ps, port skew 27.9 ps, 53,055 placed cells of 7,433.3 um2, utilization 57.9%, wire 346,455 um. The ``make signoff`` of run 16 was stopped during its project checks, after the hand-off views had been written and read back: the edit of ``flow/eco.tcl`` for ee7c3a1 changed the ECO stage's input stamp, and make started the ECO stage again in run 16's folder. That restart was stopped at once. It emptied the stage's log and report, and wrote no database. The figures above come from the make log and the sign-off report.
+
+Seventh full pass
+-----------------
+
+Run 17 ran ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at commit ee7c3a1, which writes the ECO database before the extraction and applies the threshold swaps from their list. Up to global routing it gave exactly run 16's figures. Detailed routing ended with 0 markers and no antenna violation, at -1.1 ps of setup at SS and -2.8 ps of hold at FF. The ECO stage split the same two clock nets as run 16, repaired setup to 20 ps and hold to 15 ps (396 cells added, 174 changed), routed every net again with 0 markers, and swapped nine cells:
+
+.. code-block:: text
+
+   eco: after ECO SS: setup WNS 0.5 ps, TNS 0.0 ps, hold WNS 37.0 ps
+   eco: after ECO FF: setup WNS 266.3 ps, TNS 0.0 ps, hold WNS 4.9 ps
+   eco: threshold swap round 1: _54775_ XNOR2x2_ASAP7_75t_R to XNOR2x2_ASAP7_75t_L (stage 56.2 ps, path slack 0.5 ps)
+   eco: threshold swap round 1: _65175_ XNOR2x2_ASAP7_75t_R to XNOR2x2_ASAP7_75t_L (stage 66.9 ps, path slack 5.8 ps)
+   ...
+   eco: threshold swap round 2: _72150_ XOR2x2_ASAP7_75t_R to XOR2x2_ASAP7_75t_L (stage 64.5 ps, path slack 9.9 ps)
+   eco: threshold swap: 9 cells made faster, to a setup margin of 10 ps
+   eco: after threshold swap SS: setup WNS 10.7 ps, TNS 0.0 ps, hold WNS 37.0 ps
+   eco_swap: 9 threshold swaps applied
+
+Its ``signoff run`` gave:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 237 s
+   PASS  lvs          7 of 7 items passed, 242 s
+   PASS  routing      6 of 6 items passed, 445 s
+   PASS  drc          3 of 3 items passed, 454 s
+   PASS  ir           2 of 2 items passed, 503 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS, before and after the threshold swap, as the ECO stage and ``signoff`` read it:
+
+=====================================  ==========  =============  ==========================================
+Run                                    after ECO   after swap     sign-off
+=====================================  ==========  =============  ==========================================
+15 (no swap, 20 ps repair margin)      -1.3 ps     n/a            -1.263 ps, 1 of 12,706 endpoints (FAIL)
+16 (4 swaps)                           +4.3 ps     +11.9 ps       +11.855 ps (slack passed, patches lost)
+17 (9 swaps)                           +0.5 ps     +10.7 ps       +10.697 ps (PASS)
+=====================================  ==========  =============  ==========================================
+
+The worst setup path at SS is now ``u_front.u_window.st02_window[132]$_DFF_P_/QN`` to ``u_datapath.st03_kernel_sum[157]$_DFF_P_/D``, on the same stage-3 carry-save cone, and the worst hold path at FF is a line-buffer packing register to its hold register (``packing[18]`` to ``gen_side[1].hold_register[18]``), +4.9 ps.
+
+Figures of that run: setup slack +10.7 ps at SS (+209.4 ps at TT, +269.0 ps at FF), shift setup +339.8 ps, hold slack +4.9 ps (FF), static drop 1.01% on VDD and 1.03% on VSS, power 66.9 mW (38.6 mW of it in the SRAMs' typical-only Liberty view, an estimate; leakage 2.07 mW), clock latency 276.2 ps and skew 72.3 ps as ``signoff`` measures them, clock slew 52.0 ps, port skew 28.9 ps, 53,074 placed cells of 7,435.3 um2, utilization 57.9%, wire 346,430 um, 0 DRC markers. The 53,074 placed standard cells, without taps and fill, stand 3,074 over the planned 50,000 (6.1%).
+
+The project scripts on the same database, from the steps of ``make signoff``: the clock report passes for both clocks (clk 337.5 ps and 77.1 ps, ring_clk 224.0 ps and 56.0 ps, SRAMs 26.5 to 70.5 ps ahead of their launching registers, ``clock_tree.rst``), the stage balance passes with stages 3 to 11 at 82.0% to 92.2%, the floorplan and routing-layer checks pass, the SLVT share is 11.4% (limit 35%), the scan shift simulation on the final netlist passes on every chain (764, 764, 763, 763, 763, 763, 763 on ``clk`` and 446 on ``ring_clk``, each alone and with both clocks together), and the four-state simulation passes (4 runs). ``make views`` wrote every view and read each back in a fresh session. The final database holds 3,073 hold cells, 1,910 of them on scan shift paths.
+
+After the make run had ended, ``signoff run signoff/shp.toml --release --out build/signoff_release -j 8`` on the same build folder applied the release bars, under which an open item fails, and ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+

@@ -2,37 +2,38 @@
 
 Joaquinite-SHP is a direction-adaptive luma sharpener for one camera pipe of an ISP. It takes two 10-bit pixels a cycle on an AXI4-Stream subset, keeps four lines in eight 256x128 SRAMs, finds the edge direction among eight orientations in each 5x5 window, filters along and across the edge, and adds the gained, cored and clamped detail back. Its configuration registers sit on a daisy-chained ring on a clock of their own and take effect at start of frame. The block is hardened on ASAP7 at 1.0 GHz as one flat macro.
 
-<img src="runs/route.png" width="480" alt="Routed layout: SRAM row along the north edge, datapath strip below it">
+<img src="runs/route.png" width="480" alt="Final layout of run 17: SRAM row along the north edge, datapath strip below it">
+
+The picture is the final database of run 17, drawn by `make picture`: cells coloured by kind over the eight SRAMs along the north edge.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the system view (ring, reset order, update procedure) is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The figures below are from run 15, a `make signoff` in an empty build folder ([runs/signoff.rst](runs/signoff.rst), fifth full pass). Its `signoff run` ended **SIGNOFF FAIL** on one item, setup at SS, -1.3 ps at one stage-3 endpoint after the ECO stage routed every net again, which stands in `signoff/pending`. The block is therefore not signed off. The other 28 checks passed, record included, and every project script passed. The run started at commit abbeeba, and its checkout was moved to c8e4945 (the ECO stage's setup margin) before its ECO stage and to 844da25 (`runs/signoff.csv` of run 14) before its sign-off step. No stage was rerun by hand, and every stage ran as it would at 844da25. The RTL is frozen (see below). Since run 15, the ECO stage ends with a threshold swap on the rerouted database (`flow/vt_swap.tcl`, applied by `flow/eco_swap.tcl` to the database written before extraction), and the scan restitch keeps the tree builder's dummy loads. Run 16 (47baa12) passed setup with it but wrote its ECO database after extraction, which dropped the wires' patches, and failed routing, drc and lvs; the write order is fixed for the next run. `signoff/pending` is empty: the setup item is open until a `make signoff` with these changes is recorded.
+The figures below are from run 17, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit ee7c3a1 ([runs/signoff.rst](runs/signoff.rst), seventh full pass). Its `signoff run` ended **SIGNOFF PASS** (`SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), and every project script passed on its final database. No stage was rerun by hand, and the commits after ee7c3a1 change documents, run records and the layout picture only. The RTL is frozen (see below). `signoff/pending` is empty.
 
 Closed:
 
-- Specification, interface, integration notes and design review, with the test or run that covers each finding (R1 to R13, S1 to S4, and C1 to C4 for the closure of the layout).
+- Specification, interface, integration notes and design review, with the test or run that covers each finding (R1 to R13, S1 to S4, and C1 to C6 for the closure of the layout).
 - Bit-exact reference model, RTL and self-checking testbench: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants). The bench also passes on the synthesized and the final netlist.
-- Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. Detailed routing ends with 0 markers and no antenna violation, also after the ECO stage routes every net again.
-- `signoff` passes lock, size, structure, design, equiv, bench, coverage, placement, grid, macros, crossings, mutants, gatesim, lvs, parasitics, electrical, corners, power, constrained, clocks, exceptions, sdc, routing, rtl, drc, ir, goals and record.
-- Hold in both modes at every corner (+6.0 ps at FF), and setup at TT and FF and in the shift mode. Setup at SS misses by 1.3 ps at one endpoint (see Open).
-- Clock distribution: `clk` 320.9 ps of insertion and 61.4 ps of flip-flop skew, `ring_clk` 223.9 ps and 54.2 ps (limits 350 and 80). The tree stage estimates clock wire with the capacitance that matches extraction, and its clk insertion came within 1.4 ps (319.5 against 320.9 ps) of the routed tree's ([runs/clock_tree.rst](runs/clock_tree.rst)).
-- Scan chains ordered by clock-tree leaf in the tree stage: 3,009 hold cells (1,902 on shift paths) on the final database against 3,960 in run 12 ([runs/signoff.rst](runs/signoff.rst)).
+- Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. Detailed routing ends with 0 markers and no antenna violation, also after the ECO stage routes every net again. The ECO stage then moves the cells of the paths below a 10 ps setup margin one threshold faster, which keeps every wire (nine cells in run 17).
+- `signoff` passes every check that applies: lock, size, structure, design, equiv, bench, coverage, placement, grid, macros, crossings, mutants, gatesim, lvs, parasitics, electrical, corners, slack, power, constrained, clocks, exceptions, sdc, routing, rtl, drc, ir, goals and record.
+- Timing at 1.0 GHz in both modes at every corner: setup +10.7 ps at SS, hold +4.9 ps at FF, shift setup +339.8 ps.
+- Clock distribution: `clk` 337.5 ps of insertion and 77.1 ps of flip-flop skew, `ring_clk` 224.0 ps and 56.0 ps (limits 350 and 80), from the clock report on run 17's final database ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- Scan chains ordered by clock-tree leaf in the tree stage: 3,073 hold cells (1,910 on shift paths) on the final database against 3,960 in run 12 ([runs/signoff.rst](runs/signoff.rst)).
 - ORIENTATIONS stays at 8, decided on tree-stage layouts of 6 and 8 with the same scripts ([runs/orientations.rst](runs/orientations.rst)).
-- Power grid: static drop 1.00% on VDD and 1.01% on VSS (limit 3%) and no DRC marker ([runs/power_grid.rst](runs/power_grid.rst)).
+- Power grid: static drop 1.01% on VDD and 1.03% on VSS (limit 3%) and no DRC marker ([runs/power_grid.rst](runs/power_grid.rst)).
 - `rtl`: the final netlist matches the RTL register by register (5,854 proved, 8 on random runs).
 - Hand-off views written from the final database and each read back in a fresh OpenROAD, OpenSTA or KLayout session: GDS, abstract LEF with the supply pins on M9, scan-inserted netlist, SPEF, SDC for both modes and a Liberty model for SS, TT and FF, each corner in a session of its own. The port timing of each model is set against the budgets in [doc/integration.rst](doc/integration.rst).
-- The project's own checks on the final database: clock report, scan shift through all eight chains on the final netlist, stage balance (82.2% to 92.3%), floorplan and routing layers, SLVT share (11.2%), and the four-state reset simulation.
-- CI (`make ci`) passes at commit 1237617 in 653 s on this machine, in an empty build folder.
+- The project's own checks on the final database: clock report, scan shift through all eight chains on the final netlist, stage balance (82.0% to 92.2%), floorplan and routing layers, SLVT share (11.4%), and the four-state reset simulation.
+- CI (`.ci/run`, which calls `make ci`) passed at commit 47baa12 in 653 s on this machine, in a fresh clone with an empty HOME. Commit ee7c3a1 changes only the ECO stage, which CI does not run.
 
 Open:
 
-- Setup at SS misses by 1.3 ps at one stage-3 carry-save endpoint in run 15 (`signoff/pending`). Routing every net again in the ECO stage moved these paths by more than the repair's 20 ps margin. The ECO stage now ends with a threshold swap that keeps the routed wires: on run 15's database it took setup at SS to +12.3 ps with 7 cells at a 10 ps margin, with hold unchanged. No `make signoff` with it is recorded yet ([runs/signoff.rst](runs/signoff.rst)).
-- `make signoff` has not given SIGNOFF PASS in one piece at one commit. Run 15 ran in one piece, with its checkout moved to the ECO margin's commit before its ECO stage.
-- The ECO stage still splits clock nets: seven in runs 14 and 15. Six are leaf nets that lost the tree builder's dummy loads when the tree stage's scan restitch removed buffers that drive nothing (160 of the 162 it removed were dummy loads), after the tree stage's own split had skipped them for those loads. The ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- The ECO stage still splits clock nets: two in runs 16 and 17 (seven in runs 14 and 15, before the scan restitch kept the tree builder's dummy loads). One is the packing registers' net, 13.7 um wide, for a sink over 55 ps of slew at SS; the other a stage-8 leaf 30.0 um wide. The ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- The routed clk tree of run 17 came out later and wider than the tree stage's estimate: 337.5 ps of insertion and 77.1 ps of skew on the final database, against 319.7 ps and 53.5 ps at the tree stage, where runs 14 and 15 matched within 1.4 ps (320.9 against 319.5 ps). The latest register is a line-buffer hold register in both runs. Both figures pass their limits (350 and 80 ps), with 2.9 ps to spare on skew. The cause is not yet traced; runs 16 and 17 differ from run 15 in the tree builder's dummy loads, which the scan restitch now keeps, and in the two clock nets that the ECO stage splits.
 - Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs.
-- 1,902 of the final database's hold cells sit on scan shift paths, most of them between registers of one leaf, whose hold slack before repair (about 13.5 ps at FF) falls under the repair's 15 ps margin.
+- 1,910 of the final database's hold cells sit on scan shift paths, most of them between registers of one leaf, whose hold slack before repair (about 13.5 ps at FF) falls under the repair's 15 ps margin.
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
 - The `rtl` check rests 8 of 5,862 registers on 64 random runs of 20,000 cycles rather than a proof.
@@ -40,32 +41,34 @@ Open:
 
 ## Targets
 
-All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of run 15, and the scripts' figures from the same database.
+All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of run 17, and the scripts' figures from the same database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup | 1.0 GHz | WNS -1.3 ps, 1 of 12,706 endpoints (open) | signoff |
-| Hold, every corner | met | +6.0 ps at FF | signoff |
-| Ring clock, scan shift | 100 MHz each | shift setup +330.7 ps at SS; ring paths met | signoff |
+| Pixel clock, setup | 1.0 GHz | WNS +10.7 ps | signoff |
+| Hold, every corner | met | +4.9 ps at FF | signoff |
+| Ring clock, scan shift | 100 MHz each | shift setup +339.8 ps at SS; ring paths met | signoff |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | signoff sdc |
-| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 26.4 ps | signoff sdc, clocks |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 28.9 ps | signoff sdc, clocks |
 | Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | bench |
 | Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | bench |
-| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.2% to 92.3% on the final database | stage balance script |
-| Clock insertion | at most 350 ps | 320.9 ps (clk), 223.9 ps (ring_clk) | clock report |
-| Clock skew | at most 80 ps | 61.4 ps (clk), 54.2 ps (ring_clk) | clock report |
-| Clock slew | at most 60 ps | 51.7 ps at TT (signoff's latency 272.9 ps, skew 57.4 ps) | signoff clocks |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.0% to 92.2% on the final database | stage balance script |
+| Clock insertion | at most 350 ps | 337.5 ps (clk), 224.0 ps (ring_clk) | clock report |
+| Clock skew | at most 80 ps | 77.1 ps (clk), 56.0 ps (ring_clk) | clock report |
+| Clock slew | at most 60 ps | 52.0 ps at TT (signoff's latency 276.2 ps, skew 72.3 ps) | signoff clocks |
 | Outline | about 1.8:1 at 54%, die at most 34,100 um2 | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um (34,099.9 um2) | floorplan check, signoff goals |
 | Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | routing-layer check, signoff routing |
-| Static IR drop | 3% a rail, 2 mW an SRAM | 1.00% on VDD and 1.01% on VSS | signoff ir |
-| SLVT share | at most 35% | 11.2% | SLVT share script |
-| Size | about 50,000 placed cells | 52,848 placed standard cells without taps and fill, 7,405.2 um2 | signoff placement |
-| Power | (no limit) | 66.5 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
+| Static IR drop | 3% a rail, 2 mW an SRAM | 1.01% on VDD and 1.03% on VSS | signoff ir |
+| SLVT share | at most 35% | 11.4% | SLVT share script |
+| Size | about 50,000 placed cells | 53,074 placed standard cells without taps and fill (6.1% over the plan), 7,435.3 um2 | signoff placement |
+| Power | (no limit) | 66.9 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs a SIGNOFF PASS from a `make signoff` of the release commit, and run 15 missed setup by 1.3 ps at one endpoint. The hand-off views of run 15 were written and each was read back. The open items are listed under Status.
+Release 1.0 is the commit that adds this section. It is signed off by run 17, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit ee7c3a1, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed`, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst)). The commits after ee7c3a1 change documents, run records and the layout picture, and no flow, script, constraint or RTL input, so run 17's figures stand for the release. `signoff run signoff/shp.toml --release` on run 17's build folder, after its make run had ended, applied the release bars and also ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+
+The hand-off views, which `make views` writes from the final database and which are not committed: the GDS, an abstract LEF with the supply pins on M9, the scan-inserted netlist, the SPEF, the SDC of the `func` and `shift` modes, and a Liberty model for SS, TT and FF, each corner written in a session of its own. In run 17 each view was read back in a fresh session (OpenROAD for the LEF and netlist, OpenSTA for the Liberty models and SDC with the SPEF, KLayout for the GDS), and the models' port timing was set against the budgets ([doc/integration.rst](doc/integration.rst)). What stays open is listed under Status.
 
 ## Build and test
 
@@ -75,7 +78,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 653 s at commit 1237617 on this machine. `.ci/run` installs what is missing and calls it.
+It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 653 s at commit 47baa12 on this machine. `.ci/run` installs what is missing and calls it.
 
 Other targets:
 
@@ -86,6 +89,8 @@ Other targets:
 | `make views` | Abstract LEF, netlist, SPEF, SDC per mode and Liberty for SS, TT and FF, each read back in a fresh session, and the models' port timing against the budgets |
 | `make picture PICTURE_DB=...` | A PNG of a database |
 | `make clock-report`, `stage-balance-final`, `check-floorplan-final`, `vt-share`, `check-layers`, `scan-sim`, `xprop` | The project's own checks of the targets that `signoff` does not measure |
+
+The flow runs each stage at 8 threads unless `SHP_THREADS` names another count, and a stage repeats exactly only at a fixed count. Up to global routing, runs at 4, 8 and 14 threads gave the same figures (runs 13a, 16 and 17); detailed routing differs with the count. Run 17 ran at 14.
 
 `build/` is a scratch folder. Each stage is redone when the content of an input that its stamp lists changes. The stamps do not list the scan-port SDC (except the ECO stage's), the kit's RC settings or the sign-off command's SDC helper, so run `make clean` after changing one of those.
 
