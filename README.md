@@ -26,7 +26,7 @@ Closed:
 - `rtl`: the final netlist matches the RTL register by register (5,854 proved, 8 on random runs).
 - Hand-off views written from the final database and each read back in a fresh OpenROAD, OpenSTA or KLayout session: GDS, abstract LEF with the supply pins on M9, scan-inserted netlist, SPEF, SDC for both modes and a Liberty model for SS, TT and FF, each corner in a session of its own. The port timing of each model is set against the budgets in [doc/integration.rst](doc/integration.rst).
 - The project's own checks on the final database: clock report, scan shift through all eight chains on the final netlist, stage balance (82.0% to 92.2%), floorplan and routing layers, SLVT share (11.4%), and the four-state reset simulation.
-- CI (`.ci/run`, which calls `make ci`) passed at commit 47baa12 in 653 s on this machine, in a fresh clone with an empty HOME. Commit ee7c3a1 changes only the ECO stage, which CI does not run.
+- CI (`.ci/run`, which calls `make ci`) passed at the release commit b20eeb8 in 793 s on this machine, in a fresh clone with an empty HOME, and at 47baa12 in 653 s.
 
 Open:
 
@@ -66,7 +66,7 @@ All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row 
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. It is signed off by run 17, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit ee7c3a1, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed`, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst)). The commits after ee7c3a1 change documents, run records and the layout picture, and no flow, script, constraint or RTL input, so run 17's figures stand for the release. `signoff run signoff/shp.toml --release` on run 17's build folder, after its make run had ended, applied the release bars and also ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+Release 1.0 is commit b20eeb8 (tag `release-1.0`), which added this section. It is signed off by run 17, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit ee7c3a1, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed`, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst)). The commits after ee7c3a1 change documents, run records and the layout picture, and no flow, script, constraint or RTL input, so run 17's figures stand for the release. `signoff run signoff/shp.toml --release` on run 17's build folder, after its make run had ended, applied the release bars and also ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 The hand-off views, which `make views` writes from the final database and which are not committed: the GDS, an abstract LEF with the supply pins on M9, the scan-inserted netlist, the SPEF, the SDC of the `func` and `shift` modes, and a Liberty model for SS, TT and FF, each corner written in a session of its own. In run 17 each view was read back in a fresh session (OpenROAD for the LEF and netlist, OpenSTA for the Liberty models and SDC with the SPEF, KLayout for the GDS), and the models' port timing was set against the budgets ([doc/integration.rst](doc/integration.rst)). What stays open is listed under Status.
 
@@ -78,7 +78,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 653 s at commit 47baa12 on this machine. `.ci/run` installs what is missing and calls it.
+It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 793 s at commit b20eeb8 on this machine. `.ci/run` installs what is missing and calls it.
 
 Other targets:
 
