@@ -111,3 +111,20 @@ The second round (commit c497df0) repairs setup to a 10 ps margin by sizing alon
    eco: after ECO FF: setup WNS 336.3 ps, TNS 0.0 ps, hold WNS 0.1 ps
 
 The split leaves were not timed before the reroute, and the fast-corner hold margin came out at 0.1 ps in the stage's own report.
+
+Repeatability
+-------------
+
+Every stage up to global routing has repeated exactly whenever its inputs were the same: at 4, 8 and 14 threads (runs 13a, 14, 16 and 17) and on another machine from a clean checkout (run 18 against run 17). Detailed routing repeated once, from one checkpoint at 8 threads (above), but runs 17 and 18 routed the same global-route database at 14 threads into different layouts:
+
+=====================================  ===============  ===============
+Figure                                 Run 17           Run 18
+=====================================  ===============  ===============
+Detailed route, setup SS               -1.1 ps          -4.0 ps
+Detailed route, hold FF                -2.8 ps          -3.9 ps
+ECO repair, cells added / changed      396 / 174        413 / 209
+Final setup SS / hold FF               +10.7 / +4.9 ps  +12.3 / +5.0 ps
+Placed cells                           53,074           53,091
+=====================================  ===============  ===============
+
+A fixed thread count therefore does not make detailed routing repeat. From that stage on, the ``record`` check (2% against ``runs/signoff.csv``) is the measure of how closely two runs agree.

@@ -43,6 +43,8 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 17   detailed route            ee7c3a1  -1.1 ps    -1.1 ps    -2.8 ps   0         0    n/a        ``signoff.rst``
 17   ECO, full reroute         ee7c3a1  +0.5 ps    0          +4.9 ps   0         0    n/a        ``signoff.rst``, before the swap
 17   ECO, threshold swap       ee7c3a1  +10.7 ps   0          +4.9 ps   0         0    7,435 um2  ``signoff.rst``, SIGNOFF PASS
+18   detailed route            b20eeb8  -4.0 ps    n/a        -3.9 ps   0         0    n/a        ``signoff.rst``, release 1.0 repeated
+18   ECO, threshold swap       b20eeb8  +12.3 ps   0          +5.0 ps   0         0    7,437 um2  ``signoff.rst``, SIGNOFF PASS
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
@@ -60,3 +62,5 @@ Run 15 ran ``make signoff`` in one piece in an empty build folder, started at ab
 Run 16 ran ``make signoff`` in one piece in an empty build folder at 47baa12. Its ECO stage wrote the database after the extraction, which lost the routed wires' patches, and its sign-off failed routing, drc and lvs (``signoff.rst``). Its make run was stopped during the project checks, after the edit for ee7c3a1 had made make start the ECO stage again in its folder; that restart wrote nothing but empty logs.
 
 Run 17 ran ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at ee7c3a1, and no flow, script, constraint or RTL file changed until every step had ended (documents were edited while its last checks ran). Its stages up to global routing gave exactly the figures of run 16 at 8 threads. Detailed routing at 14 threads differed slightly from run 16's. Its ``signoff run`` ended SIGNOFF PASS (``signoff.rst``).
+
+Run 18 repeated release 1.0's ``SHP_THREADS=14 make signoff`` in one piece from a clean checkout of b20eeb8, in an empty build folder on another machine, in about three hours. Up to global routing it gave exactly run 17's figures (tree stage clk 319.7 ps and 53.5 ps, global route -2.1 ps and -11.4 ps). Detailed routing at the same thread count gave a different route, and every figure from there on differs slightly from run 17's, as the table in ``signoff.rst`` shows. Its TNS after detailed routing was not recorded. Its ``signoff run`` ended SIGNOFF PASS with 29 checks passed, and every project script passed.

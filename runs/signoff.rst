@@ -271,3 +271,26 @@ After the make run had ended, ``signoff run signoff/shp.toml --release --out bui
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+
+Eighth pass (run 18, release 1.0 repeated)
+------------------------------------------
+
+Run 18 ran ``SHP_THREADS=14 make signoff`` in one piece from a clean checkout of b20eeb8, the release 1.0 commit, in an empty build folder on another machine. Its ``signoff run`` ended ``SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and every project script passed (views read back, floorplan, stage balance, clock report, SLVT share, routing layers, scan shift on all eight chains, four-state simulation). Every stage up to global routing gave exactly run 17's figures. Detailed routing at the same 14 threads gave a different route, so every later figure moved:
+
+==========================================  ======================  ======================
+Figure                                      Run 17                  Run 18
+==========================================  ======================  ======================
+Detailed route, setup SS / hold FF          -1.1 / -2.8 ps          -4.0 / -3.9 ps
+ECO repair, cells added / changed           396 / 174               413 / 209
+Threshold swaps                             9                       6
+Final setup SS / hold FF                    +10.7 / +4.9 ps         +12.3 / +5.0 ps
+Shift setup SS                              +339.8 ps               +338.4 ps
+clk insertion / skew (clock report)         337.5 / 77.1 ps         337.4 / 76.7 ps
+ring_clk insertion / skew                   224.0 / 56.0 ps         223.6 / 55.4 ps
+Stage balance                               82.0% to 92.2%          82.0% to 92.2%
+Placed cells, cell area                     53,074, 7,435.3 um2     53,091, 7,437.0 um2
+Power, SLVT share                           66.9 mW, 11.4%          66.9 mW, 11.5%
+IR drop                                     1.01% / 1.03%           1.03%
+==========================================  ======================  ======================
+
+Every figure meets its limit and lies within the ``record`` check's 2% of ``runs/signoff.csv``, so the release stands. Detailed routing does not repeat at a fixed thread count on this design, and from that stage on the ``record`` comparison is the measure of how closely a run repeats another.

@@ -90,7 +90,7 @@ Other targets:
 | `make picture PICTURE_DB=...` | A PNG of a database |
 | `make clock-report`, `stage-balance-final`, `check-floorplan-final`, `vt-share`, `check-layers`, `scan-sim`, `xprop` | The project's own checks of the targets that `signoff` does not measure |
 
-The flow runs each stage at 8 threads unless `SHP_THREADS` names another count, and a stage repeats exactly only at a fixed count. Up to global routing, runs at 4, 8 and 14 threads gave the same figures (runs 13a, 16 and 17); detailed routing differs with the count. Run 17 ran at 14.
+The flow runs each stage at 8 threads unless `SHP_THREADS` names another count. Every stage up to global routing repeats exactly: runs at 4, 8 and 14 threads gave the same figures (runs 13a, 16 and 17), and run 18 repeated run 17 to global routing from a clean checkout. Detailed routing does not repeat, not even at a fixed count: runs 17 and 18, both at 14 threads from the same commit, ended detailed routing at -1.1 and -4.0 ps of setup, and their final databases differ by 17 cells and 1.6 ps of final setup ([runs/signoff.rst](runs/signoff.rst), eighth pass). From detailed routing on, the `record` check's 2% tolerance against `runs/signoff.csv` is the measure of how closely two runs agree.
 
 `build/` is a scratch folder. Each stage is redone when the content of an input that its stamp lists changes. The stamps do not list the scan-port SDC (except the ECO stage's), the kit's RC settings or the sign-off command's SDC helper, so run `make clean` after changing one of those.
 
