@@ -27,7 +27,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl $(KIT_FILES)
 # Show the stage's own progress lines and errors, and keep the tool's log
 PROGRESS := { grep --line-buffered -E '^[a-z_]+: |ERROR|^Error' || true; }
 
-.PHONY: all synth floorplan scan pdn global-place stitch place cts global-route route eco final views picture ci ci-place check-floorplan \
+.PHONY: all synth floorplan scan pdn global-place stitch place cts global-route route eco final views picture unit-picture ci ci-place check-floorplan \
   stage-balance clock-report signoff clean FORCE
 
 all: place
@@ -262,6 +262,16 @@ picture: $(PICTURE_DB)
 	  $(OPENROAD) -threads 2 -log $(BUILD_DIR)/pictures/picture.log scripts/layout_picture.tcl 2>&1 | $(PROGRESS)
 	PICTURE_DIR=$(BUILD_DIR)/pictures/data PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIRES=$(or $(PICTURE_WIRES),0) \
 	  PICTURE_LEFS="$(filter %.lef,$(KIT_FILES))" $(PYTHON_EXE) scripts/layout_picture.py 2>&1 | $(PROGRESS)
+
+# Placement picture by unit
+UNIT_PICTURE_PNG ?= $(BUILD_DIR)/pictures/$(notdir $(patsubst %/,%,$(dir $(PICTURE_DB))))_units.png
+
+unit-picture: $(PICTURE_DB)
+	@mkdir -p $(dir $(UNIT_PICTURE_PNG))
+	PICTURE_DB=$(PICTURE_DB) PICTURE_DIR=$(BUILD_DIR)/pictures/units \
+	  $(OPENROAD) -threads 2 -log $(BUILD_DIR)/pictures/unit_picture.log scripts/unit_picture.tcl 2>&1 | $(PROGRESS)
+	PICTURE_DIR=$(BUILD_DIR)/pictures/units PICTURE_PNG=$(UNIT_PICTURE_PNG) \
+	  $(PYTHON_EXE) scripts/unit_picture.py 2>&1 | $(PROGRESS)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn \
