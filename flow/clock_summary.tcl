@@ -88,3 +88,21 @@ proc clock_figures {clock_name} {
     flop_low $flop_low low_pin $low_pin flop_high $flop_high high_pin $high_pin \
     skew [expr {$flop_high - $flop_low}] flops $flop_count sram_offsets $offsets]
 }
+
+# Report the slowest register clock pin at the slow corner
+proc max_clock_sink_slew {} {
+  global slow_corner
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "is_register_clock"] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  report_line [format "clock sink slew: at most %.1f ps at %s, at %s on the stage's parasitics" $worst $slow_corner $worst_pin]
+}

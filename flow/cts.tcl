@@ -16,17 +16,6 @@ foreach inst [$block getInsts] {
 }
 
 # Estimate clock wires as routing and extraction give them
-# The platform's default clock RC is nearly three times M5's resistance.
-# With M5's layer values (19.3 ohm and 0.172 fF a micron) this stage read
-# clk 22.0 ps later on average than the extraction of run 12's routed tree
-# (337.6 against 315.4 ps of insertion), since routed clock wire on M4 to M7
-# under the tree's spacing rule carries less capacitance than the layer
-# value. On that routed tree, M5's resistance with 0.137 fF a micron brings
-# the estimate's mean error per register to about zero (0.133 read -3.8 ps,
-# 0.140 read +3.8 ps, both with 3.5 ps of spread), so the tree is built and
-# balanced on what routing delivers.
-set clock_wire_resistance 0.0193
-set clock_wire_capacitance 0.137
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 # Remove placement buffers from the clock nets
@@ -182,9 +171,13 @@ global_connect
 # Build the trees
 # SLVT buffers cut insertion delay by about a tenth. They are a few hundred
 # cells against a share limit of 35%.
+# The tree builder's own spacing rule is left off, since every clock net gets
+# the rule below at the end of this stage. Its dummy loads are left off too:
+# a leaf net with one is no register group, so the balance passes below
+# never saw it, and its split was skipped (run 17 kept 463 of them).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
 # Split the wide leaf nets
@@ -195,7 +188,28 @@ repair_clock_nets
 # registers alone is treated here: the registers farthest from the rest
 # move, in groups within half the span limit, to copies of the net's buffer
 # on the same input net, each placed at its group's centre.
-set leaf_span_um 30.0
+# The span limit stands 3 um under the ECO stage's 30 um, since detailed
+# placement after hold repair moves registers: run 17's ECO stage split a
+# stage-8 leaf of exactly 30.0 um that this stage had left. A net whose
+# sink slew at the slow corner exceeds 40 ps on the estimate is halved by x
+# as well, whatever its span: run 17's packing-register net, 13.7 um wide
+# with 18 registers, read 79.8 ps here and 63.2 ps routed, and the ECO
+# stage split it for its 55 ps limit.
+set leaf_span_um 27.0
+set split_slew_ps 40.0
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+set slow_leaf_nets [dict create]
+foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "is_register_clock"] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $split_slew_ps} {
+    dict set slow_leaf_nets [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]] $slew
+  }
+}
 proc sink_span {iterms} {
   set xs {}
   set ys {}
@@ -220,6 +234,7 @@ proc place_at_centre {inst iterms} {
 set leaf_limit [expr {round($leaf_span_um * $dbu)}]
 set split_nets 0
 set leaf_copies 0
+set slow_splits 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
     continue
@@ -237,13 +252,34 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
+  set slow [dict exists $slow_leaf_nets [string map {\\ ""} [$net getName]]]
   if {$driver eq "" || !$registers_only || ![string match BUF* [[$driver getMaster] getName]]
-      || [llength $sinks] < 2 || [sink_span $sinks] <= $leaf_limit} {
+      || [llength $sinks] < 2 || ([sink_span $sinks] <= $leaf_limit && !$slow)} {
     continue
   }
   incr split_nets
   set input_net [[$driver findITerm A] getNet]
   set part 0
+  if {$slow && [sink_span $sinks] <= $leaf_limit} {
+    # Halve a slow net by x: the east half moves to a copy of its buffer
+    set sorted [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+    set half [expr {[llength $sorted] / 2}]
+    set far [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+    set sinks [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+    incr part
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_part$part"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_part$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $far
+    incr leaf_copies
+    incr slow_splits
+  }
   while {[llength $sinks] > 1 && [sink_span $sinks] > $leaf_limit} {
 
     # Take the sink farthest from the others' centre and its neighbours
@@ -297,7 +333,7 @@ foreach net [$block getNets] {
     place_at_centre $driver $sinks
   }
 }
-report_line "split $split_nets register nets wider than $leaf_span_um um with $leaf_copies more buffers"
+report_line "split $split_nets register nets wider than $leaf_span_um um or with a sink over $split_slew_ps ps ($slow_splits for slew) with $leaf_copies more buffers"
 detailed_placement
 
 
@@ -532,18 +568,18 @@ proc register_groups {} {
 # In run 11 the tree came out 83.7 ps wide (268.4 to 352.1 ps) after moving
 # only the groups more than 20 ps after the mean, and routing widened it by
 # 7.5 ps at the early end and 8.6 ps at the late end, to 99.8 ps. Every
-# group is now brought inside a window that leaves 25 ps under the insertion
-# limit and 25 ps under the skew limit of the requirements' clock
-# distribution target. With the estimate matched to extraction (above), the
-# margin is for single registers that routing moves: on run 12's routed tree
-# the matched estimate missed single registers by up to 21 ps late and 24 ps
-# early, against 3.5 ps of spread. A group outside it moves to the tree net that brings
-# it 10 ps inside the window (or centres it when it is wider than the window),
-# and the move stands when it lands the group inside the window or nearer
-# its aim.
+# group is now brought inside a window 55 ps wide, which leaves 25 ps under
+# the skew limit of the requirements' clock distribution target. The window
+# ends 45 ps under the insertion limit. With 270 to 325 ps and the clock
+# wires at double spacing, the first pass moved 37 groups up into the window
+# (run 19e), each through a buffer of its own, and 250 to 305 ps moved 5 for
+# 16 ps less insertion, 315 fewer hold cells and 32 fewer clock cells
+# (run 19f). A group outside it moves to the tree net that brings it 10 ps
+# inside the window (or centres it when it is wider than the window), and the
+# move stands when it lands the group inside the window or nearer its aim.
 set insertion_limit_ps 350.0
 set skew_limit_ps 80.0
-set window_high_ps [expr {$insertion_limit_ps - 25.0}]
+set window_high_ps [expr {$insertion_limit_ps - 45.0}]
 set window_low_ps [expr {$window_high_ps - ($skew_limit_ps - 25.0)}]
 set window_inset_ps 10.0
 set balance_moves 0
@@ -722,6 +758,49 @@ report_line "hold cells: $shift_holds on scan shift paths, $functional_holds on 
 report_line [format "SLVT share %.1f%% of %d cells without taps (LVT %d, RVT %d, SLVT %d)" \
   [expr {100.0 * [dict get $flavours SL] / $logic_cells}] $logic_cells \
   [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]]
+
+# Route the clk nets at double spacing on M4 to M7
+# Signal wires next to a clock wire add coupling capacitance that the
+# estimate cannot know and that detailed routing changes from run to run: on
+# clock nets whose routes were the same length in runs 14 and 17, the
+# extracted capacitance of nets at the default spacing changed by -25% to
+# +40% (clknet_1_0_0_clk_root +25%, 8.8 ps later at its sink), and that of
+# nets at double spacing by -4% to +11%. M1 to M3 keep the default rule, for
+# pin access at the registers. The ring_clk nets keep it too: their 32 gated
+# gain trees meet at the ring node, where the global route after repair
+# overflowed with every clock net at double spacing, and ring_clk runs at
+# 100 MHz.
+create_ndr -name clock_spacing -spacing {M4:M7 *2} -width {M4:M7 *1}
+set clock_rule [$block findNonDefaultRule clock_spacing]
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set clocks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend clocks [$bterm getName]
+  }
+  if {"clk" in $clocks} {
+    $net setNonDefaultRule $clock_rule
+    incr ruled
+  }
+}
+set unruled 0
+foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered -clock clk] -filter "is_register_clock"] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    incr unruled
+  }
+}
+report_line "clock spacing rule on $ruled clk nets; $unruled clk register clock pins on nets without it"
+max_clock_sink_slew
 close $report
 
 write_checkpoint cts

@@ -150,6 +150,7 @@ foreach net [$block getNets] {
   set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco_part"]
   set copy_net [odb::dbNet_create $block "[$net getName]_eco_part"]
   $copy_net setSigType CLOCK
+  $copy_net setNonDefaultRule [$net getNonDefaultRule]
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
   foreach iterm $far {
@@ -182,7 +183,8 @@ report_line "split $split_nets clock leaves wider than 30 um or with slow sinks"
 # Repair
 # Nets made or changed since the extraction are timed without their new
 # wire: a split net's copy as if its wire were nil and the net it left with
-# its old wire. The hold margin covers that error.
+# its old wire. The tree stage splits every net that this stage would, so
+# that no clock net should be split here.
 repair_design
 # The margin covers the change of parasitics when every net is routed again.
 # That cost 3.4 to 4.7 ps of setup slack on the repaired paths in run 12, and
@@ -193,7 +195,7 @@ repair_design
 set eco_setup_margin_ps 20
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_dont_use [get_lib_cells HB*]
 
 # Legalize new and resized cells only

@@ -3,8 +3,8 @@
 # Design
 set design_name shp
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
-# Runs repeat exactly only at a fixed thread count: 8 unless SHP_THREADS
-# names another for a trial.
+# Stages up to global routing repeat exactly at any thread count. Detailed
+# routing does not repeat, even at a fixed count.
 set thread_count [expr {[info exists ::env(SHP_THREADS)] ? $::env(SHP_THREADS) : 8}]
 
 # Kit
@@ -117,11 +117,39 @@ set clone_cluster_loads 48
 set clone_slack_margin_ps 100
 set setup_margin_ps 0
 set legalization_margin_ps 15
-set hold_margin_ps 15
+
+# Hold repair margins
+# The tree and global-route stages repair hold on estimated clocks. Their
+# margin covers the change of hold slack that the routed tree's clock
+# arrivals made against the tree stage's estimate on 99% of the hold paths
+# with less than 40 ps of slack at FF: 7.1 ps in run 19a, against 15.8 ps in
+# run 17 (scripts/clock_arrival_error.py). The rest, at most 14.3 ps, is left
+# to the repairs on routed parasitics. About 1,500 shift paths between
+# registers of one leaf start at 13.5 ps, over this margin. The ECO stage repairs on extracted
+# parasitics and then routes every net again. In run 17 the paths that it
+# did not repair lost at most 7.4 ps of hold slack in that reroute, clock and
+# data together, apart from the registers on the two clock nets that it split.
+set hold_margin_ps 8
+set eco_hold_margin_ps 8
 
 # Stage balance
 set stage_balance_floor 0.75
 set stage_balance_judged {3 11}
+
+# Clock tree wire estimate
+# The platform's default clock RC is nearly three times M5's resistance.
+# With M5's layer values (19.3 ohm and 0.172 fF a micron) the tree stage
+# read clk 22.0 ps later on average than the extraction of run 12's routed
+# tree, and 0.137 fF a micron brought the mean error per register to zero on
+# clock nets of which only the tree builder's top levels kept double
+# spacing. The tree stage now gives every clk net double spacing. On run
+# 17's final database such nets carried 0.121 fF a micron of routed wire and
+# the others 0.154 (0.148 over all), so the capacitance was scaled to 0.112.
+# The routed tree of run 19a then came out 5.7 ps later than that estimate
+# on average at SS (3.1 ps of spread), and 0.005 fF a micron more takes that
+# back, by the 1.1 ps per 0.001 fF a micron of the fits on run 12.
+set clock_wire_resistance 0.0193
+set clock_wire_capacitance 0.117
 
 # Routing layers
 set min_routing_layer M2

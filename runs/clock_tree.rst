@@ -238,3 +238,19 @@ SRAMs ahead of their launching regs    7.9 to 44.4 ps      26.5 to 70.5 ps
 =====================================  ==================  ========================
 
 Both clocks pass the clock report's limits (350 ps and 80 ps), but the clk tree came out 17.8 ps later and 23.6 ps wider than the estimate, where run 14's matched it within 1.4 ps. The latest register is a line-buffer hold register (``gen_side[1].hold_register[91]``), as in runs 12 and 14, and the earliest a queued-line register at 260.4 ps. ``signoff`` measured a clock latency of 276.2 ps, a skew of 72.3 ps and a clock slew of 52.0 ps on the same database. The cause of the later hold registers was not traced in this pass, so the first item of the closure stays open.
+
+Why run 17's routed tree came out later than run 14's
+-----------------------------------------------------
+
+Runs 14 and 17 built the same clk tree: the same buffers in the same places, and, on the final databases, the same routes to within 2% of length on the nets above the latest register (``gen_side[1].hold_register[91]``). Its clock path differs in the extracted capacitance of the wires alone, traced net by net on both final databases with ``scripts/clock_report.tcl``'s extraction:
+
+=========================================  ===========  ===========  ==================  ==================
+Net on the path                            Wire, run 14 Wire, run 17 Wire cap, run 14    Wire cap, run 17
+=========================================  ===========  ===========  ==================  ==================
+``clknet_1_0_0_clk_root`` (M4 to M6)       131.1 um     133.5 um     21.05 fF            26.22 fF
+``clknet_leaf_11_clk_root`` (M4 to M6)     162.5 um     168.0 um     17.44 fF            21.98 fF
+=========================================  ===========  ===========  ==================  ==================
+
+The slew at the end of the first net rose from 73.9 to 95.7 ps, and the register's clock arrived 8.8 ps later after that net, 13.6 ps after the next and 17.1 ps in all. Neither net had the tree builder's spacing rule. The extra capacitance comes from signal wires that detailed routing laid next to the clock wires, which changes from run to run. Over every clock net whose route kept its length to within 2% between the two runs, the extracted capacitance of the 154 nets at the default spacing changed by -25% to +40% (5% to 95%: -10% to +17%), while that of the 51 nets at the tree builder's double spacing changed by -4% to +11%. Per micron of routed wire, nets at double spacing carried 0.121 fF and the others 0.154 fF in run 17.
+
+So the estimate could only match the routed tree on average. Run 14's detailed route happened to place fewer signal wires beside the late branch than run 17's. The fix is to give every clk net the double-spacing rule on M4 to M7, and to estimate the clock wires with the capacitance that such nets carry.
