@@ -254,3 +254,45 @@ Net on the path                            Wire, run 14 Wire, run 17 Wire cap, r
 The slew at the end of the first net rose from 73.9 to 95.7 ps, and the register's clock arrived 8.8 ps later after that net, 13.6 ps after the next and 17.1 ps in all. Neither net had the tree builder's spacing rule. The extra capacitance comes from signal wires that detailed routing laid next to the clock wires, which changes from run to run. Over every clock net whose route kept its length to within 2% between the two runs, the extracted capacitance of the 154 nets at the default spacing changed by -25% to +40% (5% to 95%: -10% to +17%), while that of the 51 nets at the tree builder's double spacing changed by -4% to +11%. Per micron of routed wire, nets at double spacing carried 0.121 fF and the others 0.154 fF in run 17.
 
 So the estimate could only match the routed tree on average. Run 14's detailed route happened to place fewer signal wires beside the late branch than run 17's. The fix is to give every clk net the double-spacing rule on M4 to M7, and to estimate the clock wires with the capacitance that such nets carry.
+
+Release 1.1 trials: double spacing, dummy loads and the window
+--------------------------------------------------------------
+
+Run 19a built the tree on run 17's placement with every clock net at double spacing on M4 to M7 and the estimate's capacitance scaled to 0.112 fF/um, then routed it. Its first global route passed, but the incremental route after repair failed with GRT-0116, on three gcells with an overflow of 1 or 2 tracks beside the ring node, where the 32 gated ``gen_gain`` trees of ring_clk meet. With the rule kept to the clk nets (956 of 1,179 clock nets), global and detailed routing passed. ``scripts/clock_report.tcl`` on the routed database against the tree stage's own figures, at SS:
+
+==========================  ==================  ==================
+Figure                      Tree stage          Routed, extracted
+==========================  ==================  ==================
+clk insertion               322.7 ps            323.5 ps
+clk flip-flop skew          78.6 ps             78.1 ps
+ring_clk insertion          210.0 ps            217.8 ps
+ring_clk flip-flop skew     35.0 ps             42.0 ps
+==========================  ==================  ==================
+
+``scripts/clock_arrivals.tcl`` wrote every register's clock arrival on the tree stage's estimate and on the routed extraction, and ``scripts/clock_arrival_error.py`` compared them:
+
+================================================  ===============  ===============
+Figure, FF                                        Run 17           Run 19a
+================================================  ===============  ===============
+Register error, mean (extracted - estimate)       +5.8 ps          +6.4 ps
+Register error, spread (sd)                       5.7 ps           2.8 ps
+Register error, range                             -8.0 to +31.8    -8.1 to +19.3
+Hold paths under 40 ps, clock change, 1%          -15.8 ps         -7.1 ps
+Hold paths under 40 ps, clock change, worst       -31.4 ps         -14.3 ps
+================================================  ===============  ===============
+
+Run 17's figures compare its tree stage with its final database. The spread and the tail halved. At SS the mean error was +5.7 ps, so the estimate's capacitance was raised to 0.117 fF/um. The tree stage's and the ECO stage's hold margins are derived from these figures in ``flow/settings.tcl`` and in the specification. Between run 17's routed and final databases the clock moved the hold slack of paths under 40 ps by at most 1.9 ps, apart from the registers on the two nets that its ECO stage split (-13.9 ps).
+
+The clk skew of 78 ps in run 19a came from leaf nets that the balance passes never saw. A leaf net with one of the tree builder's dummy loads (``clkload*``) is no register group, so it is neither balanced nor split: the earliest registers (``active_select``, 244.1 ps) hung on such a net, and a leaf of line-buffer hold registers kept a sink slew of 78.4 ps because its dummy load sat 40 um away beside its buffer. Without dummy loads (``-dont_use_dummy_load``, run 19e on run 19c's placement) the stage's clk skew fell to 48.6 ps, with 1,109 clock cells against 1,566, and every sink slew stayed under 42.3 ps. The first balance pass then moved 37 groups up into the window of 270 to 325 ps, because the new estimate puts the tree about 20 ps earlier. Run 19f lowered the window to 250 to 305 ps on the same placement:
+
+==================================  ===============  ===============
+Figure, tree stage                  Run 19e          Run 19f
+==================================  ===============  ===============
+Groups moved, first pass            37               5
+clk insertion / skew                318.7 / 48.6 ps  302.6 / 46.9 ps
+Clock cells                         1,109            1,077
+Hold cells (5 ps margin)            939              624
+Cells without taps                  48,170           47,716
+==================================  ===============  ===============
+
+The difference in hold cells is mostly the SRAM of slot 0, whose own clock buffer landed 54.6 ps after its target in run 19e and 36.1 ps after it in run 19f, so that its inputs need hold cells. The SRAM of slot 0 is far from every tree net that could clock it early enough, in release 1.0 too (29.1 ps late in run 17).

@@ -45,6 +45,18 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 17   ECO, threshold swap       ee7c3a1  +10.7 ps   0          +4.9 ps   0         0    7,435 um2  ``signoff.rst``, SIGNOFF PASS
 18   detailed route            b20eeb8  -4.0 ps    n/a        -3.9 ps   0         0    n/a        ``signoff.rst``, release 1.0 repeated
 18   ECO, threshold swap       b20eeb8  +12.3 ps   0          +5.0 ps   0         0    7,437 um2  ``signoff.rst``, SIGNOFF PASS
+19a  clock tree                trial    -0.3 ps    -0.4 ps    +5.0 ps   n/a       n/a  n/a        ``clock_tree.rst``, clk nets at double spacing
+19a  global route              trial    -1.5 ps    -7.8 ps    -0.9 ps   0         n/a  n/a        ``clock_tree.rst``, rule on clk nets only
+19a  detailed route            trial    +2.3 ps    0          -2.2 ps   0         0    n/a        ``clock_tree.rst``, routed tree as built
+19b  clock tree                trial    -23.1 ps   -47.6 ps   +5.0 ps   n/a       n/a  n/a        ``placement.rst``, density 0.50
+19b  global route              trial    -50.2 ps   -250.6 ps  +4.7 ps   0         n/a  n/a        ``placement.rst``
+19c  clock tree                trial    -0.5 ps    -1.5 ps    +5.1 ps   n/a       n/a  n/a        ``placement.rst``, placer's buffers not kept
+19c  global route              trial    -5.9 ps    -12.7 ps   +4.9 ps   0         n/a  n/a        ``placement.rst``
+19d  clock tree                trial    -30.0 ps   -95.2 ps   +5.0 ps   n/a       n/a  n/a        ``placement.rst``, as 19c at density 0.50
+19d  global route              trial    -50.8 ps   -282.5 ps  +2.9 ps   0         n/a  n/a        ``placement.rst``
+19e  clock tree                trial    -0.6 ps    -1.1 ps    +4.7 ps   n/a       n/a  n/a        ``clock_tree.rst``, no dummy loads
+19e  global route              trial    -5.6 ps    -24.9 ps   +4.3 ps   0         n/a  n/a        ``clock_tree.rst``
+19f  clock tree                trial    -0.5 ps    -1.1 ps    +4.9 ps   n/a       n/a  n/a        ``clock_tree.rst``, window 250 to 305 ps
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
@@ -64,3 +76,5 @@ Run 16 ran ``make signoff`` in one piece in an empty build folder at 47baa12. It
 Run 17 ran ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at ee7c3a1, and no flow, script, constraint or RTL file changed until every step had ended (documents were edited while its last checks ran). Its stages up to global routing gave exactly the figures of run 16 at 8 threads. Detailed routing at 14 threads differed slightly from run 16's. Its ``signoff run`` ended SIGNOFF PASS (``signoff.rst``).
 
 Run 18 repeated release 1.0's ``SHP_THREADS=14 make signoff`` in one piece from a clean checkout of b20eeb8, in an empty build folder on another machine, in about three hours. Up to global routing it gave exactly run 17's figures (tree stage clk 319.7 ps and 53.5 ps, global route -2.1 ps and -11.4 ps). Detailed routing at the same thread count gave a different route, and every figure from there on differs slightly from run 17's, as the table in ``signoff.rst`` shows. Its TNS after detailed routing was not recorded. Its ``signoff run`` ended SIGNOFF PASS with 29 checks passed, and every project script passed.
+
+Runs 19a to 19f are trials for release 1.1, each in a build folder of its own with a copy of the repository, run stage by stage with ``openroad`` on the stage scripts rather than by make, at 4 to 8 threads side by side. They started from run 17's databases: 19a from its placed database, and the others from its power grid with a new global placement. All used a hold margin of 5 ps. 19a ran the tree with double spacing on every clock net, and its global route failed after repair with GRT-0116 (congestion at the ring node's gated clocks); its row gives the second attempt, with the rule kept to the clk nets. Run 19b placed at a density of 0.50, 19c kept none of the global placer's buffers, and 19d did both, without the tree builder's dummy loads. 19e ran the tree of 19d on 19c's placement, and 19f the same with the balance window lowered to 250 to 305 ps. Runs 19b and 19c kept the tree builder's dummy loads and routed globally with the rule on every clock net. Runs 19d to 19f set the rule on every clock net in the tree stage and took it off the ring_clk nets before global routing. Commit 8799e76 took the changes of 19a, 19c, 19e and 19f.
