@@ -57,6 +57,7 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 19e  clock tree                trial    -0.6 ps    -1.1 ps    +4.7 ps   n/a       n/a  n/a        ``clock_tree.rst``, no dummy loads
 19e  global route              trial    -5.6 ps    -24.9 ps   +4.3 ps   0         n/a  n/a        ``clock_tree.rst``
 19f  clock tree                trial    -0.5 ps    -1.1 ps    +4.9 ps   n/a       n/a  n/a        ``clock_tree.rst``, window 250 to 305 ps
+19f  global route              trial    -5.2 ps    -33.2 ps   +4.7 ps   0         n/a  n/a        ``clock_tree.rst``, 455 repair cells
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
