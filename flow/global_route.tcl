@@ -29,13 +29,24 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # Repair on global-route parasitics
-# Only new and resized cells move, so the guides of the rest stay valid.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
-global_route -end_incremental
+
+# Route globally again in full
+# The incremental route after repair stopped run 20 with GRT-0228 (an edge
+# usage of 65535 against a limit of 3,300) and trial run 19a with GRT-0116,
+# both with the clk nets at double spacing and after a first route without
+# overflow. Cleared and routed again in full, the same tree-stage database
+# routed as the first time, in 20 s.
+grt::clear_route_guides
+if {[catch {global_route -congestion_report_file $build_dir/global_route/congestion_repaired.rpt -verbose} message]} {
+  report_line "global route after repair: FAIL $message"
+  close $report
+  exit 1
+}
+report_line "global route after repair: no overflow"
 estimate_parasitics -global_routing
 report_timing_summary "after repair"
 report_line "repair added [expr {[llength [$block getInsts]] - $start_count}] cells"
