@@ -280,6 +280,14 @@ report_timing_summary "after ECO"
 set vt_swap_margin_ps 10
 set swap_list [swap_threshold_on_failing_paths $slow_corner $vt_swap_margin_ps 30]
 set swaps [llength $swap_list]
+
+# Swap the drivers of nets left over the slew limit
+# The reroute can leave a long net over the limit: run 20 ended with a ring
+# configuration register driving 115 um of wire at 349 ps of slew at SS
+# (limit 320 ps), which its SLVT twin brings to 301 ps without a new wire.
+set slew_swap_list [swap_threshold_on_slow_nets 3]
+lappend swap_list {*}$slew_swap_list
+report_line "slew swap: [llength $slew_swap_list] drivers made faster"
 set swap_file [open $build_dir/eco/threshold_swaps.txt w]
 foreach swap $swap_list {
   puts $swap_file $swap

@@ -116,3 +116,53 @@ proc swap_threshold_on_failing_paths {corner margin_ps max_rounds} {
   }
   return $swaps
 }
+
+# Swap the drivers of nets over the slew limit one threshold faster, until
+# none is left or for max_rounds. Returns the swaps made, as above, with the
+# database's instance names.
+proc swap_threshold_on_slow_nets {max_rounds} {
+  set swaps {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {[sta::max_slew_violation_count] == 0} {
+      break
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line] || ![regexp {^\s*(\S+)} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set from [[$inst getMaster] getName]
+      set to [faster_threshold $from]
+      if {$to eq ""} {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
+      lappend swaps [list [$inst getName] $from $to]
+      report_line "slew swap round $round: $name $from to $to"
+      incr swapped
+    }
+    if {$swapped == 0} {
+      report_line "slew swap round $round: no driver left to swap, [sta::max_slew_violation_count] slew violations"
+      break
+    }
+  }
+  return $swaps
+}
