@@ -326,7 +326,7 @@ Die                                        246.672 x 138.240 um (34,100.0 um2)
 
 The core height is the row height (0.27 um) times 496 rows, and the width is a whole number of 0.054 um sites, so the utilization comes out slightly under 54%.
 
-The SRAMs stand in one row flush with the north core edge, from the west edge eastwards, as four line slots. In each slot the west macro is placed R180 and the east one MX, so their pins face a shared channel of about 16 um with the clock and control pins at its south end. The row is 4 x (2 x 16.72 + 16) = 197.8 um wide and 84 um tall. The datapath runs west to east under it: the input and line buffer control at the west end, the window under slots 1 and 2, the gradient bank under slots 3 and 4, then direction, filters, gain and clamp, with the output registers at the east edge, south half. The ring node sits in the northeast corner under the ring pins.
+The SRAMs stand in one row flush with the north core edge, from the west edge eastwards, as four line slots. In each slot the west macro is placed R180 and the east one MX, so their pins face a shared channel of about 16 um with the clock and control pins at its south end. The row is 4 x (2 x 16.72 + 16) = 197.8 um wide and 84 um tall. The line buffer's packing and unpacking registers fill the channels of the row. The datapath is placed under the row from slot 2 eastwards and east of the row, with the pipeline stacked from north to south rather than strung from west to east: the line-buffer control under slot 2, the window under slots 2 and 3, the gradient bank in a band under slots 2 to 4, direction and tap select east of the row, and the filters and the gain and clamp in a band along the south edge, with the output registers at its east end. The southwest quarter holds little logic. The placer is left to this shape because a lower density that filled the strip from the west end cost 10% of wire and about 45 ps of setup. The ring node's ports and synchronizers sit in the northeast corner under the ring pins, and its gain registers next to the shadow registers that they feed.
 
 The stream inputs are on the west edge below y = 50 um, under the SRAM row, because the west macro's obstruction covers the edge above it. ``clk`` is the southmost west pin with ``rst_n`` next to it. The outputs are on the east edge, south half, and the ring and scan ports on the north edge, east of the SRAM row.
 

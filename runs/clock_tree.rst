@@ -244,12 +244,12 @@ Why run 17's routed tree came out later than run 14's
 
 Runs 14 and 17 built the same clk tree: the same buffers in the same places, and, on the final databases, the same routes to within 2% of length on the nets above the latest register (``gen_side[1].hold_register[91]``). Its clock path differs in the extracted capacitance of the wires alone, traced net by net on both final databases with ``scripts/clock_report.tcl``'s extraction:
 
-=========================================  ===========  ===========  ==================  ==================
-Net on the path                            Wire, run 14 Wire, run 17 Wire cap, run 14    Wire cap, run 17
-=========================================  ===========  ===========  ==================  ==================
-``clknet_1_0_0_clk_root`` (M4 to M6)       131.1 um     133.5 um     21.05 fF            26.22 fF
-``clknet_leaf_11_clk_root`` (M4 to M6)     162.5 um     168.0 um     17.44 fF            21.98 fF
-=========================================  ===========  ===========  ==================  ==================
+=========================================  =============  =============  ==================  ==================
+Net on the path                            Wire, run 14   Wire, run 17   Wire cap, run 14    Wire cap, run 17
+=========================================  =============  =============  ==================  ==================
+``clknet_1_0_0_clk_root`` (M4 to M6)       131.1 um       133.5 um       21.05 fF            26.22 fF
+``clknet_leaf_11_clk_root`` (M4 to M6)     162.5 um       168.0 um       17.44 fF            21.98 fF
+=========================================  =============  =============  ==================  ==================
 
 The slew at the end of the first net rose from 73.9 to 95.7 ps, and the register's clock arrived 8.8 ps later after that net, 13.6 ps after the next and 17.1 ps in all. Neither net had the tree builder's spacing rule. The extra capacitance comes from signal wires that detailed routing laid next to the clock wires, which changes from run to run. Over every clock net whose route kept its length to within 2% between the two runs, the extracted capacitance of the 154 nets at the default spacing changed by -25% to +40% (5% to 95%: -10% to +17%), while that of the 51 nets at the tree builder's double spacing changed by -4% to +11%. Per micron of routed wire, nets at double spacing carried 0.121 fF and the others 0.154 fF in run 17.
 
@@ -296,3 +296,22 @@ Cells without taps                  48,170           47,716
 ==================================  ===============  ===============
 
 The difference in hold cells is mostly the SRAM of slot 0, whose own clock buffer landed 54.6 ps after its target in run 19e and 36.1 ps after it in run 19f, so that its inputs need hold cells. The SRAM of slot 0 is far from every tree net that could clock it early enough, in release 1.0 too (29.1 ps late in run 17).
+
+Run 20, tree stage against the final database
+---------------------------------------------
+
+Run 20 built the tree of commit 8799e76 (clk nets at double spacing, 0.117 fF/um, no dummy loads, the window at 250 to 305 ps) on the placement without the placer's buffers. The tree stage's own report and ``scripts/clock_report.tcl`` on the final database, both at SS:
+
+=====================================  ==================  ========================
+Figure                                 Tree stage          Final database
+=====================================  ==================  ========================
+clk insertion                          302.7 ps            307.9 ps
+clk flip-flop skew                     48.3 ps             55.0 ps
+ring_clk insertion                     209.2 ps            216.1 ps
+ring_clk flip-flop skew                26.5 ps             28.7 ps
+SRAMs ahead of their launching regs    2.6 to 41.8 ps      9.8 to 54.5 ps
+=====================================  ==================  ========================
+
+Per register (``scripts/clock_arrival_error.py``), the final database's clk arrivals lay +1.0 ps from the estimate on average at SS, with 3.4 ps of spread (run 17: +3.6 ps and 6.5 ps). At FF, the clock moved the hold slack of 99% of the paths under 40 ps by less than 5.5 ps, and by 13.2 ps at worst, within the 8 ps margin on the 99%. The largest single error was +18.1 ps, on the eight ``active_select`` registers of the line buffer, and the latest register moved from a line-buffer hold register (302.7 ps) to a stage-3 register (307.9 ps). The insertion is 5.2 ps and the skew 6.7 ps over the tree stage's, just outside the release's 5 ps. The cause of the ``active_select`` error was not traced in this pass.
+
+The ECO stage split one clock net, a leaf of four line-buffer hold registers 14.3 um wide, whose sink read 71.2 ps of slew at SS after detailed routing laid 87 um of M2 and M3 wire for it (42.3 ps was the largest sink slew at the tree stage). The M4 to M7 range for clock nets binds the global route's guides, but detailed routing put 9,882 um of the 19,341 um of clock wire in run 20's routed database on M2 and M3, near the registers, and the spacing rule covers M4 to M7 only.

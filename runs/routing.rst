@@ -128,3 +128,5 @@ Placed cells                           53,074           53,091
 =====================================  ===============  ===============
 
 A fixed thread count therefore does not make detailed routing repeat. From that stage on, the ``record`` check (2% against ``runs/signoff.csv``) is the measure of how closely two runs agree.
+
+Run 20's ECO stage ran twice from the same routed database at 14 threads on this machine, and its reroute repeated exactly (setup +7.1 ps at SS and +6.7 ps of hold at FF after it, and the same three threshold swaps). The two routes that differed, runs 17 and 18, ran on different machines, so whether a route repeats on one machine at one count was seen once, not shown in general.

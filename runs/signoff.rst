@@ -294,3 +294,29 @@ IR drop                                     1.01% / 1.03%           1.03%
 ==========================================  ======================  ======================
 
 Every figure meets its limit and lies within the ``record`` check's 2% of ``runs/signoff.csv``, so the release stands. Detailed routing does not repeat at a fixed thread count on this design, and from that stage on the ``record`` comparison is the measure of how closely a run repeats another.
+
+Ninth pass (run 20, release 1.1 layout)
+---------------------------------------
+
+Run 20 laid out the flow of release 1.1 from an empty build folder at 14 threads, in three parts (``runs.rst``): synthesis to the tree stage at 8799e76, global and detailed routing and a first ECO stage at 13fac8c, and the ECO stage again with every later step at 6165530. Detailed routing ended with 0 markers and no antenna violation, at -17.4 ps of setup at SS and -5.0 ps of hold at FF, with 32 slew violations. The ECO stage split one clock net, repaired setup to 20 ps and hold to 8 ps (140 cells added, 238 changed), routed every net again with 0 markers, and swapped three cells for setup and one driver for slew:
+
+.. code-block:: text
+
+   eco: after ECO SS: setup WNS 7.1 ps, TNS 0.0 ps, hold WNS 23.8 ps
+   eco: after ECO FF: setup WNS 335.1 ps, TNS 0.0 ps, hold WNS 6.7 ps
+   eco: slew swap round 1: u_ring.line_width[7]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+   eco: threshold swap: 3 cells made faster, to a setup margin of 10 ps
+   eco: after threshold swap SS: setup WNS 10.7 ps, TNS 0.0 ps, hold WNS 23.8 ps
+   eco: after threshold swap: 0 slew and 0 capacitance violations
+
+The first ECO stage, at 13fac8c, gave the same figures without the slew swap, and its sign-off failed ``electrical``: one net, a ring configuration register's output with 115 um of wire, reached 349 ps of slew at SS against 320 ps on six pins. Its SLVT twin drives it at 301 ps, which the ECO stage of 6165530 does by itself. The second sign-off gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  record       17 of 19 items passed
+   SIGNOFF FAIL shp (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` failed on the cell area (7,141.2 against 7,404.3 um2, 148 allowed) and the wire length (355,077 against 345,980 um, 6,920 allowed), both moved by the changes of this release. Every other check passed: setup +10.7 ps at SS, hold +6.7 ps at FF in both modes, shift setup +339.3 ps, clock latency 261.8 ps, skew 49.4 ps and slew 36.5 ps as sign-off measures them, port skew 17.2 ps, static drop 1.05%, 0 DRC markers, power 65.7 mW, 48,405 cells of 7,141.2 um2. Every project script passed on the same database: views read back, floorplan, stage balance (82.3% to 93.0%), clock report (clk 307.9 and 55.0 ps, ring_clk 216.1 and 28.7 ps), SLVT share 16.2%, routing layers, scan shift through all eight chains, four-state simulation. ``signoff run --record`` then wrote ``runs/signoff.csv`` from this database, and that run ended ``SIGNOFF PASS shp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. It is no sign-off of release 1.1, which needs one ``make signoff`` in one piece at the commit that holds the new record.

@@ -2,17 +2,109 @@
 
 Joaquinite-SHP is a direction-adaptive luma sharpener for one camera pipe of an ISP. It takes two 10-bit pixels a cycle on an AXI4-Stream subset, keeps four lines in eight 256x128 SRAMs, finds the edge direction among eight orientations in each 5x5 window, filters along and across the edge, and adds the gained, cored and clamped detail back. Its configuration registers sit on a daisy-chained ring on a clock of their own and take effect at start of frame. The block is hardened on ASAP7 at 1.0 GHz as one flat macro.
 
-<img src="runs/route.png" width="480" alt="Final layout of run 17: SRAM row along the north edge, datapath strip below it">
+<img src="runs/route.png" width="480" alt="Final layout of run 20: SRAM row along the north edge, datapath below it">
 
-The picture is the final database of run 17, drawn by `make picture`: cells coloured by kind over the eight SRAMs along the north edge.
+The picture is the final database of run 20, drawn by `make picture`: cells coloured by kind over the eight SRAMs along the north edge. `make unit-picture` colours the same cells by unit ([runs/placement.rst](runs/placement.rst)).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the system view (ring, reset order, update procedure) is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The figures below are from run 17, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit ee7c3a1 ([runs/signoff.rst](runs/signoff.rst), seventh full pass). Its `signoff run` ended **SIGNOFF PASS** (`SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), and every project script passed on its final database. No stage was rerun by hand, and the commits after ee7c3a1 change documents, run records and the layout picture only. The RTL is frozen (see below). `signoff/pending` is empty.
+Release 1.0 (commit b20eeb8, tag `release-1.0`) is the signed-off release: run 17, `SHP_THREADS=14 make signoff` in one piece at ee7c3a1, ended `SIGNOFF PASS shp: 29 passed`, and run 18 repeated it from a clean checkout on another machine with the same verdict. Its section below keeps its figures.
 
-Closed:
+Release 1.1, the first recovery pass after sign-off, is not made yet. Its flow is complete at commit 6165530, and run 20 laid it out from an empty build folder at 14 threads: `make signoff` at 8799e76 stopped in the global-route stage, which 13fac8c fixed, and the run went on from the tree-stage database; its ECO stage ran again at 6165530 after its first sign-off failed `electrical` on one net. Run 20's last `signoff run` ended `SIGNOFF FAIL shp (not signed off): 28 passed; failed: record`, and `record` failed only because the cell area (-3.6%) and the wire length (+2.6%) moved by more than its 2%. `signoff run signoff/shp.toml --record` on the same database then wrote `runs/signoff.csv` and ended `SIGNOFF PASS shp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.1 needs one `make signoff` in one piece from an empty build folder at the commit that holds that record, and it has not run. The RTL is frozen (see below). `signoff/pending` is empty.
+
+### Releases
+
+| Release | Commit | Run | Sign-off | Placed cells | Power (outside SRAMs) | clk insertion / skew, tree stage and final |
+|---|---|---|---|---|---|---|
+| 1.0 | b20eeb8 | 17, at ee7c3a1 | `SIGNOFF PASS shp: 29 passed` | 53,074 | 66.9 mW (28.3 mW) | 319.7 / 53.5 ps, 337.5 / 77.1 ps |
+| 1.1 (not made) | pending | 20, at 6165530 | `SIGNOFF FAIL shp: 28 passed; failed: record` | 48,405 | 65.7 mW (27.1 mW) | 302.7 / 48.3 ps, 307.9 / 55.0 ps |
+
+### Release 1.1 targets against release 1.0
+
+| Target | Release 1.0 (run 17) | Run 20 | Met |
+|---|---|---|---|
+| SIGNOFF PASS, every project script passing | pass | record failed, rerecorded; every project script passed | not yet |
+| Placed cells without taps and fill, at most 51,500 | 53,074 (7,435.3 um2) | 48,405 (7,141.2 um2) | yes |
+| Hold cells, at most 1,500, hold met at FF in both modes | 3,073 (1,910 on shift paths), +4.9 ps | 1,081 (249 on shift paths), +6.7 ps in both modes | yes |
+| clk within 5 ps of the tree stage in insertion and in skew | +17.8 ps and +23.6 ps | +5.2 ps and +6.7 ps | no |
+| clk skew at most 70 ps | 77.1 ps | 55.0 ps | yes |
+| No clock net split after the tree stage | 2 split | 1 split | no |
+| Power outside the SRAMs below 28.3 mW | 28.3 mW | 27.1 mW | yes |
+
+Each clock figure is `scripts/clock_report.tcl` on the final database against the tree stage's own report, both at SS.
+
+### Power
+
+Sign-off's power check at TT over the workload's window (15,359 ns of the `workload` run), by group. Leakage is counted inside the groups. The hold cells' share is `scripts/power_groups.py` on sign-off's per-instance report of the same run.
+
+| Group | Release 1.0 (run 17) | Run 20 | Moved by |
+|---|---|---|---|
+| Clock network | 8.51 mW | 7.67 mW | no dummy loads (1,075 clock cells at the tree stage against 1,544), double spacing on the clk wires, a lower balance window |
+| Sequential | 6.37 mW | 6.35 mW | |
+| Combinational | 13.41 mW | 13.07 mW | fewer placement buffers (global placement keeps none of its own), fewer hold cells |
+| SRAMs (estimate) | 38.59 mW | 38.59 mW | |
+| Total | 66.90 mW | 65.69 mW | |
+| Outside the SRAMs | 28.30 mW | 27.09 mW | |
+| Leakage | 2.07 mW | 2.12 mW | SLVT share 11.4% to 16.2% |
+| Hold cells | 3,073 cells, 0.290 mW | 1,081 cells, 0.116 mW | hold margins set from measured errors |
+
+### What changed for release 1.1
+
+Each change was judged at the tree stage or global route in trial runs 19a to 19f before run 20 ([runs/runs.rst](runs/runs.rst)), and each is a row of the design review (P1 to P5 in [doc/design_review.rst](doc/design_review.rst)).
+
+- The routed clk tree of run 17 ran later than the tree stage's estimate because signal wires beside the clock wires added up to 25% of capacitance on nets that routed the same as in run 14. Every clk net now has double spacing on M4 to M7, with the estimate's capacitance refitted (0.117 fF/um). The tree builder adds no dummy loads, so every leaf net is balanced and can be split, and the balance window is 250 to 305 ps. The tree stage splits leaves over 27 um or 40 ps of sink slew ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- Hold is repaired to 8 ps at the tree and global-route stages and at the ECO stage, margins derived in the specification from the measured errors of run 19a and run 17, against 15 ps before. Hold cells fell from 3,073 to 1,081.
+- Global placement keeps none of its own buffering, which took 2,417 cells off the placed database (run 19c). A placement density of 0.50, tried to follow the specification's west-to-east strip, cost 10% of wire and about 45 ps of setup, so 0.62 stays and the specification describes the placement as it is ([runs/placement.rst](runs/placement.rst)).
+- The global-route stage routes in full after its repair, since the incremental route stopped with GRT-0228 once the clk nets had double spacing. The ECO stage also swaps the driver of a net left over the slew limit one threshold faster.
+- The README and the routing record say which stages repeat (P5).
+
+### Open
+
+- Release 1.1 itself: one `make signoff` in one piece from an empty build folder at the commit that holds run 20's record.
+- clk tree against the tree stage: the final database's insertion is 5.2 ps later and its skew 6.7 ps wider than the tree stage's (307.9 and 55.0 ps against 302.7 and 48.3 ps), just outside the 5 ps of the target. Per register the final arrivals lie +1.0 ps from the estimate on average (3.4 ps of spread, against +3.6 and 6.5 ps in run 17), and the largest error, +18.1 ps, is on the line buffer's `active_select` registers, not yet traced. The latest register moved from a line-buffer hold register to a stage-3 register. One attempt so far ([runs/clock_tree.rst](runs/clock_tree.rst)).
+- The ECO stage still split one clock net in run 20: a leaf of four line-buffer hold registers, 14.3 um wide, which detailed routing laid as 87 um of M2 and M3 wire, with a sink slew of 71.2 ps at SS. The clock layer range of M4 to M7 binds only the global route's guides: 9,882 um of the 19,341 um of clock wire in run 20's routed database is on M2 and M3 (11,046 um of 21,270 um in run 17's). One attempt so far.
+- The SRAM of slot 0 is clocked only 9.8 ps ahead of its launching registers (target about 40 ps), because no tree net near it is early enough, as in release 1.0 (26.5 ps).
+- Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs (150 um of run 20's leaf clock wire lies over an SRAM).
+- Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
+- The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
+- The `rtl` check rests 8 of 5,862 registers on 64 random runs of 20,000 cycles rather than a proof.
+- The SRAM has a typical-only Liberty view, read at every corner with a derate, so the SRAM paths' timing, the SRAM clock offsets and the SRAM share of the power are estimates.
+
+## Targets
+
+All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of each run, and the scripts' figures from the same database. Run 20 is release 1.1's layout, not yet signed off (see Status).
+
+| Target | Limit | Release 1.0 (run 17) | Run 20 | Source |
+|---|---|---|---|---|
+| Pixel clock, setup | 1.0 GHz | WNS +10.7 ps | WNS +10.7 ps | signoff |
+| Hold, every corner | met | +4.9 ps at FF | +6.7 ps at FF | signoff |
+| Ring clock, scan shift | 100 MHz each | shift setup +339.8 ps at SS; ring paths met | shift setup +339.3 ps at SS; ring paths met | signoff |
+| Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | in both modes' SDC | signoff sdc |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 28.9 ps | port skew 17.2 ps | signoff sdc, clocks |
+| Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | 11 cycles on every beat | bench |
+| Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | 1,920 cycles | bench |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.0% to 92.2% on the final database | 82.3% to 93.0% on the final database | stage balance script |
+| Clock insertion | at most 350 ps | 337.5 ps (clk), 224.0 ps (ring_clk) | 307.9 ps (clk), 216.1 ps (ring_clk) | clock report |
+| Clock skew | at most 80 ps | 77.1 ps (clk), 56.0 ps (ring_clk) | 55.0 ps (clk), 28.7 ps (ring_clk) | clock report |
+| Clock slew | at most 60 ps | 52.0 ps at TT (signoff's latency 276.2 ps, skew 72.3 ps) | 36.5 ps at TT (signoff's latency 261.8 ps, skew 49.4 ps) | signoff clocks |
+| Outline | about 1.8:1 at 54%, die at most 34,100 um2 | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um (34,099.9 um2) | unchanged | floorplan check, signoff goals |
+| Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | unchanged | floorplan check |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | signal wires up to M7 | routing-layer check, signoff routing |
+| Static IR drop | 3% a rail, 2 mW an SRAM | 1.01% on VDD and 1.03% on VSS | 1.05% | signoff ir |
+| SLVT share | at most 35% | 11.4% | 16.2% | SLVT share script |
+| Size | about 50,000 placed cells | 53,074 placed standard cells without taps and fill (6.1% over the plan), 7,435.3 um2 | 48,405 placed standard cells without taps and fill (3.2% under the plan), 7,141.2 um2 | signoff placement |
+| Power | (no limit) | 66.9 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | 65.7 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
+
+## Release 1.0
+
+Release 1.0 is commit b20eeb8 (tag `release-1.0`), which added this section. It is signed off by run 17, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit ee7c3a1, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed`, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst)). The commits after ee7c3a1 change documents, run records and the layout picture, and no flow, script, constraint or RTL input, so run 17's figures stand for the release. `signoff run signoff/shp.toml --release` on run 17's build folder, after its make run had ended, applied the release bars and also ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+
+The hand-off views, which `make views` writes from the final database and which are not committed: the GDS, an abstract LEF with the supply pins on M9, the scan-inserted netlist, the SPEF, the SDC of the `func` and `shift` modes, and a Liberty model for SS, TT and FF, each corner written in a session of its own. In run 17 each view was read back in a fresh session (OpenROAD for the LEF and netlist, OpenSTA for the Liberty models and SDC with the SPEF, KLayout for the GDS), and the models' port timing was set against the budgets ([doc/integration.rst](doc/integration.rst)). What stays open is listed under Status.
+
+Closed at release 1.0, from run 17:
+
 
 - Specification, interface, integration notes and design review, with the test or run that covers each finding (R1 to R13, S1 to S4, and C1 to C6 for the closure of the layout).
 - Bit-exact reference model, RTL and self-checking testbench: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants). The bench also passes on the synthesized and the final netlist.
@@ -28,48 +120,6 @@ Closed:
 - The project's own checks on the final database: clock report, scan shift through all eight chains on the final netlist, stage balance (82.0% to 92.2%), floorplan and routing layers, SLVT share (11.4%), and the four-state reset simulation.
 - CI (`.ci/run`, which calls `make ci`) passed at the release commit b20eeb8 in 793 s on this machine, in a fresh clone with an empty HOME, and at 47baa12 in 653 s.
 
-Open:
-
-- The ECO stage still splits clock nets: two in runs 16 and 17 (seven in runs 14 and 15, before the scan restitch kept the tree builder's dummy loads). One is the packing registers' net, 13.7 um wide, for a sink over 55 ps of slew at SS; the other a stage-8 leaf 30.0 um wide. The ECO stage times the nets it splits without their new wire, with the hold margin to cover it ([runs/clock_tree.rst](runs/clock_tree.rst)).
-- The routed clk tree of run 17 came out later and wider than the tree stage's estimate: 337.5 ps of insertion and 77.1 ps of skew on the final database, against 319.7 ps and 53.5 ps at the tree stage, where runs 14 and 15 matched within 1.4 ps (320.9 against 319.5 ps). The latest register is a line-buffer hold register in both runs. Both figures pass their limits (350 and 80 ps), with 2.9 ps to spare on skew. The cause is not yet traced; runs 16 and 17 differ from run 15 in the tree builder's dummy loads, which the scan restitch now keeps, and in the two clock nets that the ECO stage splits.
-- Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs.
-- 1,910 of the final database's hold cells sit on scan shift paths, most of them between registers of one leaf, whose hold slack before repair (about 13.5 ps at FF) falls under the repair's 15 ps margin.
-- Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
-- The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
-- The `rtl` check rests 8 of 5,862 registers on 64 random runs of 20,000 cycles rather than a proof.
-- The SRAM has a typical-only Liberty view, read at every corner with a derate, so the SRAM paths' timing, the SRAM clock offsets and the SRAM share of the power are estimates.
-
-## Targets
-
-All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of run 17, and the scripts' figures from the same database.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Pixel clock, setup | 1.0 GHz | WNS +10.7 ps | signoff |
-| Hold, every corner | met | +4.9 ps at FF | signoff |
-| Ring clock, scan shift | 100 MHz each | shift setup +339.8 ps at SS; ring paths met | signoff |
-| Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | signoff sdc |
-| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 28.9 ps | signoff sdc, clocks |
-| Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | bench |
-| Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | bench |
-| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.0% to 92.2% on the final database | stage balance script |
-| Clock insertion | at most 350 ps | 337.5 ps (clk), 224.0 ps (ring_clk) | clock report |
-| Clock skew | at most 80 ps | 77.1 ps (clk), 56.0 ps (ring_clk) | clock report |
-| Clock slew | at most 60 ps | 52.0 ps at TT (signoff's latency 276.2 ps, skew 72.3 ps) | signoff clocks |
-| Outline | about 1.8:1 at 54%, die at most 34,100 um2 | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um (34,099.9 um2) | floorplan check, signoff goals |
-| Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | floorplan check |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | routing-layer check, signoff routing |
-| Static IR drop | 3% a rail, 2 mW an SRAM | 1.01% on VDD and 1.03% on VSS | signoff ir |
-| SLVT share | at most 35% | 11.4% | SLVT share script |
-| Size | about 50,000 placed cells | 53,074 placed standard cells without taps and fill (6.1% over the plan), 7,435.3 um2 | signoff placement |
-| Power | (no limit) | 66.9 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
-
-## Release 1.0
-
-Release 1.0 is commit b20eeb8 (tag `release-1.0`), which added this section. It is signed off by run 17, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit ee7c3a1, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed`, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst)). The commits after ee7c3a1 change documents, run records and the layout picture, and no flow, script, constraint or RTL input, so run 17's figures stand for the release. `signoff run signoff/shp.toml --release` on run 17's build folder, after its make run had ended, applied the release bars and also ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-
-The hand-off views, which `make views` writes from the final database and which are not committed: the GDS, an abstract LEF with the supply pins on M9, the scan-inserted netlist, the SPEF, the SDC of the `func` and `shift` modes, and a Liberty model for SS, TT and FF, each corner written in a session of its own. In run 17 each view was read back in a fresh session (OpenROAD for the LEF and netlist, OpenSTA for the Liberty models and SDC with the SPEF, KLayout for the GDS), and the models' port timing was set against the budgets ([doc/integration.rst](doc/integration.rst)). What stays open is listed under Status.
-
 ## Build and test
 
 The project needs these tools on the PATH: `signoff` (the sign-off command, required for every check of the design, whose SDC helper `/opt/signoff/sdc.tcl` the constraints source), Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`, for the read-back of the views), Verilator, Icarus Verilog, and KLayout's Python module under `$PYTHON_EXE`. `$FLOW_HOME` must point at OpenROAD-flow-scripts with its asap7 platform, whose cell and fakeram views the flow reads in place.
@@ -78,7 +128,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 793 s at commit b20eeb8 on this machine. `.ci/run` installs what is missing and calls it.
+It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 718 s at commit 6165530 on this machine, through `.ci/run` in a fresh clone with an empty HOME, and passed (760 s at 3ec8e21, 793 s at the release 1.0 commit b20eeb8). `.ci/run` installs what is missing and calls it.
 
 Other targets:
 
@@ -88,9 +138,10 @@ Other targets:
 | `make signoff` | Everything from a clean build to GDS, `signoff run`, the hand-off views and the project's own checks, each step run even after another fails |
 | `make views` | Abstract LEF, netlist, SPEF, SDC per mode and Liberty for SS, TT and FF, each read back in a fresh session, and the models' port timing against the budgets |
 | `make picture PICTURE_DB=...` | A PNG of a database |
+| `make unit-picture PICTURE_DB=...` | A PNG of a database with each cell coloured by its unit |
 | `make clock-report`, `stage-balance-final`, `check-floorplan-final`, `vt-share`, `check-layers`, `scan-sim`, `xprop` | The project's own checks of the targets that `signoff` does not measure |
 
-The flow runs each stage at 8 threads unless `SHP_THREADS` names another count. Every stage up to global routing repeats exactly: runs at 4, 8 and 14 threads gave the same figures (runs 13a, 16 and 17), and run 18 repeated run 17 to global routing from a clean checkout. Detailed routing does not repeat, not even at a fixed count: runs 17 and 18, both at 14 threads from the same commit, ended detailed routing at -1.1 and -4.0 ps of setup, and their final databases differ by 17 cells and 1.6 ps of final setup ([runs/signoff.rst](runs/signoff.rst), eighth pass). From detailed routing on, the `record` check's 2% tolerance against `runs/signoff.csv` is the measure of how closely two runs agree.
+The flow runs each stage at 8 threads unless `SHP_THREADS` names another count. Every stage up to global routing repeats exactly: runs at 4, 8 and 14 threads gave the same figures (runs 13a, 16 and 17), and run 18 repeated run 17 to global routing from a clean checkout. Detailed routing did not repeat at a fixed count across machines: runs 17 and 18, both at 14 threads from the same commit on two machines, ended detailed routing at -1.1 and -4.0 ps of setup, and their final databases differ by 17 cells and 1.6 ps of final setup ([runs/signoff.rst](runs/signoff.rst), eighth pass). Run 20's ECO stage, run twice from one routed database at 14 threads on this machine, repeated its reroute exactly ([runs/routing.rst](runs/routing.rst)). From detailed routing on, the `record` check's 2% tolerance against `runs/signoff.csv` is the measure of how closely two runs agree.
 
 `build/` is a scratch folder. Each stage is redone when the content of an input that its stamp lists changes. The stamps do not list the scan-port SDC (except the ECO stage's), the kit's RC settings or the sign-off command's SDC helper, so run `make clean` after changing one of those.
 
