@@ -105,7 +105,6 @@ The hand-off views, which `make views` writes from the final database and which 
 
 Closed at release 1.0, from run 17:
 
-
 - Specification, interface, integration notes and design review, with the test or run that covers each finding (R1 to R13, S1 to S4, and C1 to C6 for the closure of the layout).
 - Bit-exact reference model, RTL and self-checking testbench: 11 runs, latency 11 cycles on every beat, 1,920 cycles a 3,840-pixel line, 98.9% of lines and 98.6% of branches, 27 of 30 mutants caught (19 of 20 control mutants). The bench also passes on the synthesized and the final netlist.
 - Flow from synthesis to GDS at 1.0 GHz, one script a stage, with the floorplan, scan replacement and stitching, power grid, clock tree, routing and ECO stages written for this design. Detailed routing ends with 0 markers and no antenna violation, also after the ECO stage routes every net again. The ECO stage then moves the cells of the paths below a 10 ps setup margin one threshold faster, which keeps every wire (nine cells in run 17).
