@@ -64,7 +64,7 @@ Each change was judged at the tree stage or global route in trial runs 19a to 19
 
 - Release 1.1 itself: one `make signoff` in one piece from an empty build folder at the commit that holds run 20's record.
 - clk tree against the tree stage: the final database's insertion is 5.2 ps later and its skew 6.7 ps wider than the tree stage's (307.9 and 55.0 ps against 302.7 and 48.3 ps), just outside the 5 ps of the target. Per register the final arrivals lie +1.0 ps from the estimate on average (3.4 ps of spread, against +3.6 and 6.5 ps in run 17), and the largest error, +18.1 ps on the line buffer's `active_select` registers, comes from one branch net with two leaf buffers 40 um from the rest, routed 115 um long over a 74 um box, whose far sink read 59.3 ps of slew against 22.5 ps on the estimate. The latest register moved from a line-buffer hold register to a stage-3 register. One attempt so far ([runs/clock_tree.rst](runs/clock_tree.rst)).
-- The ECO stage still split one clock net in run 20: a leaf of four line-buffer hold registers, 14.3 um wide, which detailed routing laid as 87 um of M2 and M3 wire, with a sink slew of 71.2 ps at SS. The clock layer range of M4 to M7 binds only the global route's guides: 9,882 um of the 19,341 um of clock wire in run 20's routed database is on M2 and M3 (11,046 um of 21,270 um in run 17's). One attempt so far.
+- The ECO stage still split one clock net in run 20: a leaf of four line-buffer hold registers, 14.3 um wide, whose buffer stood 40 um from them, since the tree stage moves a leaf buffer to its registers only when it splits the net. Detailed routing laid it as 87 um of M2 and M3 wire, with a sink slew of 71.2 ps at SS. The clock layer range of M4 to M7 binds only the global route's guides: 9,882 um of the 19,341 um of clock wire in run 20's routed database is on M2 and M3 (11,046 um of 21,270 um in run 17's). One attempt so far.
 - The SRAM of slot 0 is clocked only 9.8 ps ahead of its launching registers (target about 40 ps), because no tree net near it is early enough, as in release 1.0 (26.5 ps).
 - Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs (150 um of run 20's leaf clock wire lies over an SRAM).
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
