@@ -314,4 +314,4 @@ SRAMs ahead of their launching regs    2.6 to 41.8 ps      9.8 to 54.5 ps
 
 Per register (``scripts/clock_arrival_error.py``), the final database's clk arrivals lay +1.0 ps from the estimate on average at SS, with 3.4 ps of spread (run 17: +3.6 ps and 6.5 ps). At FF, the clock moved the hold slack of 99% of the paths under 40 ps by less than 5.5 ps, and by 13.2 ps at worst, within the 8 ps margin on the 99%. The largest single error was +18.1 ps, on the eight ``active_select`` registers of the line buffer, and the latest register moved from a line-buffer hold register (302.7 ps) to a stage-3 register (307.9 ps). The insertion is 5.2 ps and the skew 6.7 ps over the tree stage's, just outside the release's 5 ps. The ``active_select`` error enters on ``clknet_2_1__leaf_clk_root_regs``, a branch net from a buffer at (83, 80) um to seven leaf buffers, two of them about 40 um to the east. Routed with 115 um of M4 and M5 wire over a bounding box of 74 um, it carried 13.0 fF (0.113 fF/um, as estimated), but its far sink read 243.9 ps and 59.3 ps of slew against 232.7 and 22.5 ps on the estimate, and the next leaf added 7 ps more for that slew. So the error is the routed length and resistance of one branch net with two far loads, not the capacitance per micron. The fix, such as splitting branch nets with far loads as the leaves are split, was not tried in this pass.
 
-The ECO stage split one clock net, a leaf of four line-buffer hold registers 14.3 um wide, whose sink read 71.2 ps of slew at SS after detailed routing laid 87 um of M2 and M3 wire for it (42.3 ps was the largest sink slew at the tree stage). The M4 to M7 range for clock nets binds the global route's guides, but detailed routing put 9,882 um of the 19,341 um of clock wire in run 20's routed database on M2 and M3, near the registers, and the spacing rule covers M4 to M7 only. The net's four registers span 14.3 um, but its buffer stood about 40 um west of them, at (83, 73) um against (119 to 130, 64 to 68) um, where the tree builder had put it: the tree stage moves a leaf buffer to the centre of its registers only when it splits the net, and the span test looks at the registers alone. Measuring the span from the buffer, or moving every leaf buffer to its registers, would have caught it. Neither was tried in this pass.
+The ECO stage split one clock net, a leaf of four line-buffer hold registers 14.3 um wide, whose sink read 71.2 ps of slew at SS after detailed routing laid 87 um of M2 and M3 wire for it (42.3 ps was the largest sink slew at the tree stage). The M4 to M7 range for clock nets binds the global route's guides, but detailed routing put 9,882 um of the 19,341 um of clock wire in run 20's routed database on M2 and M3, near the registers, and the spacing rule covers M4 to M7 only. The net's four registers span 14.3 um, but its buffer stood about 40 um west of them, at (83, 73) um against (119 to 130, 64 to 68) um, where the tree builder had put it: the tree stage moves a leaf buffer to the centre of its registers only when it splits the net, and the span test looks at the registers alone. On run 20's tree-stage database, 18 of the 776 leaf nets whose loads are registers alone had their buffer more than 15 um from their registers' centre, four of them 48 to 57 um, all four in the line buffer's gated trees. Measuring the span from the buffer, or moving every leaf buffer to its registers before the balance passes, would have caught the net that the ECO stage split. Neither was tried in this pass.
