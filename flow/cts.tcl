@@ -180,36 +180,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
-# Split the wide leaf nets
-# Sink clustering gathers a few stray registers from up to 100 um apart
-# under one leaf buffer, whose wire then took 80 ps and set the insertion
-# delay, and the gated trees' lower nets reached 115 um (33 of them were
-# split after routing in run 11, untimed). Every tree net whose loads are
-# registers alone is treated here: the registers farthest from the rest
-# move, in groups within half the span limit, to copies of the net's buffer
-# on the same input net, each placed at its group's centre.
-# The span limit stands 3 um under the ECO stage's 30 um, since detailed
-# placement after hold repair moves registers: run 17's ECO stage split a
-# stage-8 leaf of exactly 30.0 um that this stage had left. A net whose
-# sink slew at the slow corner exceeds 40 ps on the estimate is halved by x
-# as well, whatever its span: run 17's packing-register net, 13.7 um wide
-# with 18 registers, read 79.8 ps here and 63.2 ps routed, and the ECO
-# stage split it for its 55 ps limit.
-set leaf_span_um 27.0
-set split_slew_ps 40.0
-set ::clock_tree_built 1
-read_sdc $func_sdc
-estimate_parasitics -placement
-set slow_leaf_nets [dict create]
-foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "is_register_clock"] {
-  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $split_slew_ps} {
-    dict set slow_leaf_nets [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]] $slew
-  }
-}
+# Leaf net helpers
 proc sink_span {iterms} {
   set xs {}
   set ys {}
@@ -231,7 +202,48 @@ proc place_at_centre {inst iterms} {
   $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
   $inst setPlacementStatus PLACED
 }
+
+# Split the wide leaf nets
+# Sink clustering gathers a few stray registers from up to 100 um apart
+# under one leaf buffer, whose wire then took 80 ps and set the insertion
+# delay, and the gated trees' lower nets reached 115 um (33 of them were
+# split after routing in run 11, untimed). Every tree net whose loads are
+# registers alone is treated here: the registers farthest from the rest
+# move, in groups within half the span limit, to copies of the net's buffer
+# on the same input net, each placed at its group's centre.
+# The span limit stands 3 um under the ECO stage's 30 um, since detailed
+# placement after hold repair moves registers: run 17's ECO stage split a
+# stage-8 leaf of exactly 30.0 um that this stage had left. A net whose
+# sink slew at the slow corner exceeds 40 ps on the estimate is halved by x
+# as well, whatever its span: run 17's packing-register net, 13.7 um wide
+# with 18 registers, read 79.8 ps here and 63.2 ps routed, and the ECO
+# stage split it for its 55 ps limit.
+# A leaf net left whole keeps the tree builder's buffer, which in a gated
+# tree stands at a node of the tree's own pattern: in run 20, 18 of 776 leaf
+# buffers stood 15 to 57 um from their registers' centre, and the ECO stage
+# split the leaf whose buffer stood 49.7 um from its 4 registers, for a sink
+# slew of 71.2 ps once routed. A buffer more than 10 um from its registers'
+# centre moves to it; 743 of those 776 stood within 10 um, where legalization
+# alone sets the distance.
+set leaf_span_um 27.0
+set leaf_offset_um 10.0
+set split_slew_ps 40.0
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+set slow_leaf_nets [dict create]
+foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "is_register_clock"] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $split_slew_ps} {
+    dict set slow_leaf_nets [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]] $slew
+  }
+}
 set leaf_limit [expr {round($leaf_span_um * $dbu)}]
+set leaf_offset_limit [expr {round($leaf_offset_um * $dbu)}]
+set centred_leaves 0
 set split_nets 0
 set leaf_copies 0
 set slow_splits 0
@@ -254,7 +266,24 @@ foreach net [$block getNets] {
   }
   set slow [dict exists $slow_leaf_nets [string map {\\ ""} [$net getName]]]
   if {$driver eq "" || !$registers_only || ![string match BUF* [[$driver getMaster] getName]]
-      || [llength $sinks] < 2 || ([sink_span $sinks] <= $leaf_limit && !$slow)} {
+      || [llength $sinks] == 0} {
+    continue
+  }
+  if {[llength $sinks] < 2 || ([sink_span $sinks] <= $leaf_limit && !$slow)} {
+    # Bring a far leaf buffer to its registers
+    lassign [$driver getLocation] driver_x driver_y
+    set centre_x 0
+    set centre_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr centre_x $x
+      incr centre_y $y
+    }
+    set offset [expr {abs($driver_x - $centre_x / [llength $sinks]) + abs($driver_y - $centre_y / [llength $sinks])}]
+    if {$offset > $leaf_offset_limit} {
+      place_at_centre $driver $sinks
+      incr centred_leaves
+    }
     continue
   }
   incr split_nets
@@ -334,6 +363,7 @@ foreach net [$block getNets] {
   }
 }
 report_line "split $split_nets register nets wider than $leaf_span_um um or with a sink over $split_slew_ps ps ($slow_splits for slew) with $leaf_copies more buffers"
+report_line "moved $centred_leaves leaf buffers more than $leaf_offset_um um from their registers' centre to it"
 detailed_placement
 
 
