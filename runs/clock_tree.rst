@@ -315,3 +315,45 @@ SRAMs ahead of their launching regs    2.6 to 41.8 ps      9.8 to 54.5 ps
 Per register (``scripts/clock_arrival_error.py``), the final database's clk arrivals lay +1.0 ps from the estimate on average at SS, with 3.4 ps of spread (run 17: +3.6 ps and 6.5 ps). At FF, the clock moved the hold slack of 99% of the paths under 40 ps by less than 5.5 ps, and by 13.2 ps at worst, within the 8 ps margin on the 99%. The largest single error was +18.1 ps, on the eight ``active_select`` registers of the line buffer, and the latest register moved from a line-buffer hold register (302.7 ps) to a stage-3 register (307.9 ps). The insertion is 5.2 ps and the skew 6.7 ps over the tree stage's, just outside the release's 5 ps. The ``active_select`` error enters on ``clknet_2_1__leaf_clk_root_regs``, a branch net from a buffer at (83, 80) um to seven leaf buffers, two of them about 40 um to the east. Routed with 115 um of M4 and M5 wire over a bounding box of 74 um, it carried 13.0 fF (0.113 fF/um, as estimated), but its far sink read 243.9 ps and 59.3 ps of slew against 232.7 and 22.5 ps on the estimate, and the next leaf added 7 ps more for that slew. So the error is the routed length and resistance of one branch net with two far loads, not the capacitance per micron. The fix, such as splitting branch nets with far loads as the leaves are split, was not tried in this pass.
 
 The ECO stage split one clock net, a leaf of four line-buffer hold registers 14.3 um wide, whose sink read 71.2 ps of slew at SS after detailed routing laid 87 um of M2 and M3 wire for it (42.3 ps was the largest sink slew at the tree stage). The M4 to M7 range for clock nets binds the global route's guides, but detailed routing put 9,882 um of the 19,341 um of clock wire in run 20's routed database on M2 and M3, near the registers, and the spacing rule covers M4 to M7 only. The net's four registers span 14.3 um, but its buffer stood about 40 um west of them, at (83, 73) um against (119 to 130, 64 to 68) um, where the tree builder had put it: the tree stage moves a leaf buffer to the centre of its registers only when it splits the net, and the span test looks at the registers alone. On run 20's tree-stage database, 18 of the 776 leaf nets whose loads are registers alone had their buffer more than 15 um from their registers' centre, four of them 48 to 57 um, all four in the line buffer's gated trees. Measuring the span from the buffer, or moving every leaf buffer to its registers before the balance passes, would have caught the net that the ECO stage split. Neither was tried in this pass.
+
+Where run 20's routed tree departs from the estimate
+----------------------------------------------------
+
+Every pin on a clock net was timed at SS on run 20's tree-stage database (placement estimate, the stage's clock wire RC) and on its final database (the clock report's extraction). For each load of each net, the wire error is the load's arrival error less its driver's. Binned by the load's slew on the estimate (the largest over the net's loads):
+
+==========================  =====  ====================  ===============
+Load slew on the estimate   Nets   Wire error, mean      Wire error, max
+==========================  =====  ====================  ===============
+under 10 ps                 120    +0.18 ps              +1.3 ps
+10 to 20 ps                 903    +0.52 ps              +5.9 ps
+20 to 30 ps                 70     +1.64 ps              +14.5 ps
+30 to 40 ps                 23     +2.00 ps              +10.3 ps
+40 to 50 ps                 19     +3.79 ps              +13.0 ps
+50 to 60 ps                 7      +3.78 ps              +7.0 ps
+60 ps and over              7      -1.6 ps               +3.4 ps
+==========================  =====  ====================  ===============
+
+The nets with the largest errors are branch nets whose loads are other tree buffers: the top nets of the gated stage-3 and stage-4 trees (16 loads each, 40 to 59 ps on the estimate and 46 to 70 ps routed, +5 to +13 ps), ``clknet_2_1__leaf_clk_root_regs`` (+14.5 ps, above), two branch nets of the line buffer's hold gates (+10 ps) and ``clknet_2_0__leaf_clk_root_regs`` (+7 ps). Their routes are 1.06 to 1.64 times the half-perimeter of their pins, M4 and M5 for the most part. Leaf nets carry little: 94% of the leaf wire is M2 and M3, yet a leaf's error does not follow its length (correlation 0.08), and leaves of 10 to 30 um have +1.3 to +1.6 ps of error on average. Global-route parasitics of the same tree-stage database predicted the routed arrivals worse than the placement estimate (spread 5.1 against 3.1 ps, every arrival about 46 ps late, since global routing uses the platform's per-layer RC without the spacing rule), so the tree stage keeps its placement estimate.
+
+Trials 21a and 21b
+------------------
+
+Both ran ``flow/cts.tcl`` and ``flow/global_route.tcl`` on run 20's placed database, at 7 threads each, side by side. Run 21a moves every leaf buffer that stands more than 10 um from its registers' centre to that centre (32 buffers). Run 21b also halves each branch net of four loads or more whose load slew exceeds 40 ps on the estimate, along the longer side of its loads' box, with each half on a copy of the buffer at the half's centre (19 nets in two passes, 17 in the first).
+
+========================================  ==================  ==================  ==================
+Figure                                    Run 20              Run 21a             Run 21b
+========================================  ==================  ==================  ==================
+clk insertion / skew, tree stage          302.7 / 48.3 ps     302.7 / 48.3 ps     304.3 / 52.0 ps
+Latest register                           line-buffer hold    line-buffer hold    window (st02)
+Largest clock sink slew, SS               42.3 ps             21.0 ps             21.0 ps
+Clock cells at the tree stage             1,075               1,076               1,093
+Hold cells at the tree stage (shift)      785 (179)           790 (174)           830 (159)
+Repair cells at the tree stage            109                 106                 208
+Tree stage after repair, setup / hold     -0.7 ps / +7.9 ps   -0.8 ps / +7.9 ps   -1.3 ps / +7.8 ps
+Global route before repair, hold FF       -30.0 ps            -18.3 ps            -16.8 ps
+Global route after repair, setup SS       -2.6 ps, TNS -20.8  -3.4 ps, TNS -20.8  -11.1 ps, TNS -91.4
+Global route after repair, hold FF        -4.0 ps             +7.3 ps             +4.9 ps
+Global route repair cells                 394                 382                 351
+========================================  ==================  ==================  ==================
+
+Run 21a kept the tree's figures, halved the largest sink slew and left global routing's hold met after its repair. Run 21b made the branch nets faster without the balance passes moving any group, so the tree grew 3.7 ps wider, its latest register moved to the window's stage-2 registers (whose run 20 error was +8.2 ps), and global routing ended 8 ps worse in setup. Commit 07871a8 took run 21a's change.

@@ -64,6 +64,10 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 20   detailed route            13fac8c  -17.4 ps   -86.2 ps   -5.0 ps   0         0    n/a        ``signoff.rst``
 20   ECO, threshold swap       13fac8c  +10.7 ps   0          +6.7 ps   0         0    7,141 um2  ``signoff.rst``, electrical failed
 20   ECO, threshold swap       6165530  +10.7 ps   0          +6.7 ps   0         0    7,141 um2  ``signoff.rst``, record failed
+21a  clock tree                trial    -0.8 ps    -2.1 ps    +7.9 ps   n/a       n/a  n/a        ``clock_tree.rst``, 32 leaf buffers centred
+21a  global route              trial    -3.4 ps    -20.8 ps   +7.3 ps   0         n/a  n/a        ``clock_tree.rst``, 382 repair cells
+21b  clock tree                trial    -1.3 ps    -1.4 ps    +7.8 ps   n/a       n/a  n/a        ``clock_tree.rst``, 19 branch nets halved
+21b  global route              trial    -11.1 ps   -91.4 ps   +4.9 ps   0         n/a  n/a        ``clock_tree.rst``, 351 repair cells
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
@@ -87,3 +91,5 @@ Run 18 repeated release 1.0's ``SHP_THREADS=14 make signoff`` in one piece from 
 Runs 19a to 19f are trials for release 1.1, each in a build folder of its own with a copy of the repository, run stage by stage with ``openroad`` on the stage scripts rather than by make, at 4 to 8 threads side by side. They started from run 17's databases: 19a from its placed database, and the others from its power grid with a new global placement. All used a hold margin of 5 ps. 19a ran the tree with double spacing on every clock net, and its global route failed after repair with GRT-0116 (congestion at the ring node's gated clocks); its row gives the second attempt, with the rule kept to the clk nets. Run 19b placed at a density of 0.50, 19c kept none of the global placer's buffers, and 19d did both, without the tree builder's dummy loads. 19e ran the tree of 19d on 19c's placement, and 19f the same with the balance window lowered to 250 to 305 ps. Runs 19b and 19c kept the tree builder's dummy loads and routed globally with the rule on every clock net. Runs 19d to 19f set the rule on every clock net in the tree stage and took it off the ring_clk nets before global routing. Commit 8799e76 took the changes of 19a, 19c, 19e and 19f.
 
 Run 20 started ``SHP_THREADS=14 make signoff`` in an empty build folder at 8799e76. Its global-route stage stopped in the incremental route after repair (GRT-0228, an edge usage of 65535 against a limit of 3,300), so 13fac8c routes in full after the repair, and ``make final`` went on from the tree-stage database, which it kept. Its first sign-off failed ``electrical`` on one net and ``record``. The edit for 6165530 was made while make ran the project checks, and make started the ECO stage again; that run was stopped, and ``make final`` with every sign-off step ran again at 6165530 from the routed database. That ECO stage repeated the first one's repair, reroute and setup figures exactly, and added the swap of the slow net's driver. Run 20 is therefore no one-piece run of a single commit.
+
+Runs 21a and 21b are trials for the two clock targets that run 20 missed, each in a build folder of its own with a copy of the repository at 7 threads, side by side, from run 20's placed database, through the tree and global-route stages. Run 21a moves every leaf buffer more than 10 um from its registers' centre to it, and run 21b also halves branch nets whose load slew exceeds 40 ps on the estimate (``clock_tree.rst``). Commit 07871a8 took run 21a's change.
