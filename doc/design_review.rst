@@ -130,23 +130,23 @@ The plan was reviewed against the requirements alone. Each finding below came wi
    * - P1
      - Run 17's routed clk tree came out 17.8 ps later and 23.6 ps wider than the tree stage had built it (337.5 and 77.1 ps against 319.7 and 53.5 ps), where run 14's had matched within 1.4 ps, and left 2.9 ps of the skew limit. The ECO stage still split two clock nets and timed them without their new wire.
      - serious
-     - Traced to coupling: the same tree with the same routes carried up to 25% more wire capacitance on two nets of the latest register's path in run 17, from the signal wires that detailed routing put beside them. Every clk net now has double spacing on M4 to M7, the estimate's capacitance is refitted to such wire (0.117 fF/um), the tree builder adds no dummy loads, and the tree stage splits every leaf that the ECO stage would split (27 um, or 40 ps of sink slew on the estimate). The global-route stage routes in full after its repair. Clock nets are not routed ahead of the signal nets, since neither router takes an order of nets; the spacing rule keeps the neighbours away whatever the order. No guide keeps leaf nets off the SRAMs. With the splits, run 20's routed database had 150 um of its 8,255 um of leaf clock wire over an SRAM, against 464 um of 9,600 um on run 17's final database, and 465 um of upper-level wire where the trunk crosses the row to the channels.
-     - runs 19a (routed tree against the stage: 323.5 and 78.1 ps against 322.7 and 78.6 ps) and 20 (final database 307.9 and 55.0 ps against 302.7 and 48.3 ps at the tree stage; one leaf still split by the ECO stage, ``README.md``, Open)
+     - Traced to coupling: the same tree with the same routes carried up to 25% more wire capacitance on two nets of the latest register's path in run 17, from the signal wires that detailed routing put beside them. Every clk net now has double spacing on M4 to M7, the estimate's capacitance is refitted to such wire (0.117 fF/um), the tree builder adds no dummy loads, and the tree stage splits every leaf that the ECO stage would split (27 um, or 40 ps of sink slew on the estimate) and moves every leaf buffer more than 10 um from its registers' centre to that centre, since run 20's ECO stage split the leaf whose buffer the tree builder had left 49.7 um from its registers. The global-route stage routes in full after its repair. Clock nets are not routed ahead of the signal nets, since neither router takes an order of nets; the spacing rule keeps the neighbours away whatever the order. No guide keeps leaf nets off the SRAMs. With the splits, run 20's routed database had 150 um of its 8,255 um of leaf clock wire over an SRAM, against 464 um of 9,600 um on run 17's final database, and 465 um of upper-level wire where the trunk crosses the row to the channels.
+     - runs 19a (routed tree against the stage: 323.5 and 78.1 ps against 322.7 and 78.6 ps), 20 (final database 307.9 and 55.0 ps against 302.7 and 48.3 ps at the tree stage; one leaf split by the ECO stage) and 21, release 1.1 (final database 307.1 and 53.6 ps against 304.3 and 49.9 ps; no clock net split after the tree stage; ``runs/clock_tree.rst``)
    * - P2
      - The tree, global-route and ECO stages repaired hold to 15 ps on top of the constraints' 10 ps of hold uncertainty, a margin that no measurement set. About 1,500 shift paths between registers of one leaf, at 13.5 ps of slack at FF, took a hold cell each, which toggles with its register in functional mode.
      - minor
      - The margins are derived in the specification from measured errors: 8 ps for the tree and global-route stages (99% of hold paths under 40 ps lost at most 7.1 ps to the routed clock in run 19a), and 8 ps for the ECO stage (its reroute took at most 7.4 ps from the paths that it did not repair in run 17). The stages report hold cells on shift and functional paths at the tree stage, the routed database and the final database.
-     - run 20: hold cells 785 at the tree stage (179 on shift paths), 954 on the routed database (222), 1,081 on the final database (249), against 2,398, 2,683 and 3,073 in run 17; hold +6.7 ps at FF in both modes
+     - runs 20 and 21: in run 21 (release 1.1) hold cells 782 at the tree stage (178 on shift paths), 938 on the routed database (223), 1,066 on the final database (246), against 2,398, 2,683 and 3,073 in run 17; hold +6.4 ps at FF in both modes; the routed clock moved 99% of the hold paths under 40 ps by at most 5.2 ps (run 20: 785, 954, 1,081 and +6.7 ps)
    * - P3
      - The specification runs the datapath west to east under the SRAM row, but release 1.0 left the southwest quarter of the core nearly empty and stacked the pipeline from north to south in the east two thirds, at a placement density of 0.62, while the clk root stands in the southwest corner.
      - minor
      - ``make unit-picture`` draws a database by unit (``runs/placement.rst``). A density of 0.50 spread the datapath westwards but cost 10 to 11% of wire, 17 to 20 ps of clk insertion and 45 to 49 ps of setup after the global-route repair, so 0.62 stays and the specification's floorplan text describes what is placed. Global placement no longer keeps its own buffering, which saved 2,212 cells at the tree stage for 3% more wire.
-     - runs 19a to 19d (``runs/placement.rst``) and 20 (48,405 placed cells against 53,074)
+     - runs 19a to 19d (``runs/placement.rst``), 20 (48,405 placed cells against 53,074) and 21, release 1.1 (48,391)
    * - P4
      - The README gave the workload's power as one figure, 66.9 mW, and the SRAMs' share, while sign-off splits it by group.
      - minor
      - The README gives the split into clock network, sequential, combinational and SRAM power with leakage, and the hold cells' share from the same workload and window (``scripts/power_groups.py`` on sign-off's per-instance report), for release 1.0 and the new database.
-     - runs 17 and 20 (``README.md``, Power)
+     - runs 17, 20 and 21 (``README.md``, Power)
    * - P5
      - The README said that a stage repeats exactly at a fixed thread count, but a repeat of release 1.0 at run 17's 14 threads (run 18) gave a different detailed route.
      - minor

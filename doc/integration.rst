@@ -1,12 +1,12 @@
 Joaquinite-SHP integration notes
 ================================
 
-The ISP carries three Joaquinite-SHP blocks, one for each camera pipe. Each block has its own pixel stream on ``clk``, from the denoise stage on its west edge to the tone-mapping stage on its east edge. The three blocks share ``ring_clk``, ``ring_rst_n`` and one register ring, through which software configures each of them. The ports and registers are described in the Joaquinite-SHP interface description. The layout figures on this page come from run 17, from its final database and the hand-off views written from it.
+The ISP carries three Joaquinite-SHP blocks, one for each camera pipe. Each block has its own pixel stream on ``clk``, from the denoise stage on its west edge to the tone-mapping stage on its east edge. The three blocks share ``ring_clk``, ``ring_rst_n`` and one register ring, through which software configures each of them. The ports and registers are described in the Joaquinite-SHP interface description. The layout figures on this page come from run 21 (release 1.1), from its final database and the hand-off views written from it.
 
 Outline and pins
 ----------------
 
-The block is a hard macro of 246.672 x 138.240 um. Its core of 242.352 x 133.920 um sits inside a margin of 2.16 um on every side, with the row of eight SRAMs along the north edge of the core and the datapath strip below it. Every signal pin is 0.024 um wide and reaches 0.4 um in from the die edge. The table gives the pin centres of run 17's abstract in the R0 frame, with the origin at the southwest corner.
+The block is a hard macro of 246.672 x 138.240 um. Its core of 242.352 x 133.920 um sits inside a margin of 2.16 um on every side, with the row of eight SRAMs along the north edge of the core and the datapath strip below it. Every signal pin is 0.024 um wide and reaches 0.4 um in from the die edge. The table gives the pin centres of the abstract in the R0 frame (the same in runs 17 and 21), with the origin at the southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -75,14 +75,14 @@ VDD    M9      12            1.6         9.96 to 11.56             229.96 to 231
 Current
 ~~~~~~~
 
-The sign-off run of run 17 gave 66.9 mW for the block over the testbench's sustained workload, at the slow corner (SS, 0.63 V), with parasitics. The current at that voltage follows from it.
+The sign-off run of run 21 gave 65.6 mW for the block over the testbench's sustained workload, at the slow corner (SS, 0.63 V), with parasitics. The current at that voltage follows from it.
 
 ===============================  ========  ===================
-Share (run 17, SS)               Power     Current at 0.63 V
+Share (run 21, SS)               Power     Current at 0.63 V
 ===============================  ========  ===================
-Rest of the block                28.3 mW   45 mA
+Rest of the block                27.0 mW   43 mA
 SRAMs, estimate                  38.6 mW   61 mA
-Block                            66.9 mW   106 mA
+Block                            65.6 mW   104 mA
 ===============================  ========  ===================
 
 The SRAM share is an estimate, because the fakeram_256x128 macro has a typical-only Liberty view.
@@ -90,30 +90,30 @@ The SRAM share is an estimate, because the fakeram_256x128 macro has a typical-o
 Static drop
 ~~~~~~~~~~~
 
-Sign-off feeds each net at its M9 pins and loads the grid with the workload's power at the slow corner plus 2 mW for each SRAM. In run 17 the worst static drop inside the block was 1.01% of the supply on ``VDD`` (6.3 mV) and 1.03% on ``VSS`` (6.5 mV). The specification allows 3% on each rail (18.9 mV at 0.63 V), and the drop in the chip grid adds to the block's. If the chip holds each rail to the same 3%, its grid up to the block's M9 pins may drop at most 1.99% (12.5 mV) on ``VDD`` and 1.97% (12.4 mV) on ``VSS``.
+Sign-off feeds each net at its M9 pins and loads the grid with the workload's power at the slow corner plus 2 mW for each SRAM. In run 21 the worst static drop inside the block was 1.09% of the supply on ``VDD`` (6.8 mV) and 0.93% on ``VSS`` (5.9 mV). The specification allows 3% on each rail (18.9 mV at 0.63 V), and the drop in the chip grid adds to the block's. If the chip holds each rail to the same 3%, its grid up to the block's M9 pins may drop at most 1.91% (12.0 mV) on ``VDD`` and 2.07% (13.0 mV) on ``VSS``.
 
 Clock
 -----
 
 ``clk`` runs at 1.0 GHz and enters at its pin in the southwest corner (northwest in MX), where a BUFx16f root buffer stands beside the pin. ``ring_clk`` runs at 100 MHz, enters on the north edge and has a root buffer at its pin and a tree of its own. It is unrelated to ``clk``. Every crossing between the two is synchronized inside the block, so you need no phase relation between them. In scan shift both clocks run at 10 ns with ``scan_en`` high. In functional operation hold ``scan_en`` low.
 
-The clock report reads the clock tree of the final database at the slow corner, with extracted parasitics and the 5% late derate. In run 17 it gave:
+The clock report reads the clock tree of the final database at the slow corner, with extracted parasitics and the 5% late derate. In run 21 it gave:
 
 ============  ======  ======================  ==============  ==============
 Clock         Period  Insertion, latest sink  Flip-flop skew  Limits
 ============  ======  ======================  ==============  ==============
-``clk``       1 ns    337.5 ps                77.1 ps         350 ps, 80 ps
-``ring_clk``  10 ns   224.0 ps                56.0 ps         350 ps, 80 ps
+``clk``       1 ns    307.1 ps                53.6 ps         350 ps, 80 ps
+``ring_clk``  10 ns   215.8 ps                28.7 ps         350 ps, 80 ps
 ============  ======  ======================  ==============  ==============
 
-The Liberty models carry an early and a late clock insertion from each clock pin, their minimum and maximum clock tree paths. These are a different measure from the clock report, which reads every sink with the late derate. From run 17's final database:
+The Liberty models carry an early and a late clock insertion from each clock pin, their minimum and maximum clock tree paths. These are a different measure from the clock report, which reads every sink with the late derate. From run 21's final database:
 
 ======  =====================  ==========================
 Corner  ``clk``, early / late  ``ring_clk``, early / late
 ======  =====================  ==========================
-SS      201.9 / 307.0 ps       138.2 / 198.9 ps
-TT      161.8 / 250.2 ps       110.1 / 163.1 ps
-FF      141.3 / 220.5 ps       96.0 / 145.8 ps
+SS      195.8 / 278.0 ps       156.6 / 191.1 ps
+TT      161.0 / 227.4 ps       124.4 / 155.2 ps
+FF      142.2 / 201.5 ps       108.0 / 137.3 ps
 ======  =====================  ==========================
 
 Balancing against the neighbouring stages
@@ -181,26 +181,26 @@ The block asks this of its neighbours:
 Port timing of the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models give each arc from the rising edge at the block's clock pin, so every arc includes the block's insertion delay. Setup and hold are the worst of a group's inputs, and clock-to-output the worst of its outputs at 10 fF. The margin at the pin is the period less the budget and the arc as read. The margin at the registers follows the SDC's count from the register clock, with the model's early insertion added to the setup and its late insertion taken off the clock-to-output. The figures are from the models of run 17's final database, in ps.
+The models give each arc from the rising edge at the block's clock pin, so every arc includes the block's insertion delay. Setup and hold are the worst of a group's inputs, and clock-to-output the worst of its outputs at 10 fF. The margin at the pin is the period less the budget and the arc as read. The margin at the registers follows the SDC's count from the register clock, with the model's early insertion added to the setup and its late insertion taken off the clock-to-output. The figures are from the models of run 21's final database, in ps (``build/views/port_timing.txt``).
 
 ======  ==============  =======  ======  ================  =============  ===================
 Corner  Ports           Setup    Hold    Clock to output   Margin at pin  Margin at registers
 ======  ==============  =======  ======  ================  =============  ===================
-SS      ``s_*``         -54.1    156.2                     654.1          452.2
-SS      ``m_*``                          641.2             -141.2         165.8
-SS      ``ring_in_*``   81.2     40.6                      5,418.8        5,280.6
-SS      ``ring_out_*``                   381.4             5,118.6        5,317.5
-TT      ``s_*``         -64.4    130.7                     664.4          502.6
-TT      ``m_*``                          469.9             30.1           280.3
-TT      ``ring_in_*``   41.1     48.2                      5,458.9        5,348.8
-TT      ``ring_out_*``                   269.5             5,230.5        5,393.7
-FF      ``s_*``         -74.8    121.7                     674.8          533.5
-FF      ``m_*``                          372.3             127.7          348.2
-FF      ``ring_in_*``   21.3     55.7                      5,478.7        5,382.7
-FF      ``ring_out_*``                   209.7             5,290.3        5,436.1
+SS      ``s_*``         -54.7    144.4                     654.7          459.0
+SS      ``m_*``                          570.4             -70.4          207.6
+SS      ``ring_in_*``   62.3     63.0                      5,437.7        5,281.1
+SS      ``ring_out_*``                   392.3             5,107.7        5,298.7
+TT      ``s_*``         -64.8    120.9                     664.8          503.8
+TT      ``m_*``                          410.1             89.9           317.3
+TT      ``ring_in_*``   28.3     60.7                      5,471.7        5,347.3
+TT      ``ring_out_*``                   277.6             5,222.4        5,377.6
+FF      ``s_*``         -70.0    116.8                     670.0          527.9
+FF      ``m_*``                          323.4             176.6          378.1
+FF      ``ring_in_*``   11.6     61.4                      5,488.4        5,380.4
+FF      ``ring_out_*``                   216.7             5,283.3        5,420.6
 ======  ==============  =======  ======  ================  =============  ===================
 
-Note the ``m_*`` row at SS. Measured from the pin, the clock-to-output of 641.2 ps leaves 358.8 ps of the period, less than the 500 ps budget. Measured from the registers, as the budget is, the block uses 334.2 ps and the budget fits with 165.8 ps to spare. A chip that clocks the tone-mapping registers as described under Clock sees the second figure.
+Note the ``m_*`` row at SS. Measured from the pin, the clock-to-output of 570.4 ps leaves 429.6 ps of the period, less than the 500 ps budget. Measured from the registers, as the budget is, the block uses 292.4 ps and the budget fits with 207.6 ps to spare. A chip that clocks the tone-mapping registers as described under Clock sees the second figure.
 
 The models are written without the input driving cell, because the tool would otherwise add it to every arc through the clock pin.
 
@@ -275,7 +275,7 @@ For a stream without idle cycles, every output pair therefore leaves 2B + 1 + L 
 Scan
 ----
 
-Every flip-flop except those of the two reset synchronizers is a scan flip-flop, and no chain crosses clocks. The chain lengths are those of run 17's final netlist, through which the scan shift simulation shifted every chain.
+Every flip-flop except those of the two reset synchronizers is a scan flip-flop, and no chain crosses clocks. The chain lengths are those of run 21's final netlist, through which the scan shift simulation shifted every chain.
 
 =====  ============  ==========  ================  =================
 Chain  Clock         Flip-flops  Input             Output
@@ -297,7 +297,7 @@ The chains are not linked across blocks. The chip's test controller must drive t
 Known limitations
 -----------------
 
-* The fakeram_256x128 macro has a typical-only Liberty view, so every figure that rests on it is an estimate. This covers the SRAM share of the power (38.6 mW of 66.9 mW in run 17) and the SRAM timing at SS and FF, which is taken from the typical view with a wider derate: 0.90 early and 1.10 late on the SRAM's cell delays, with its setup and hold checks raised by 10% (its 50 ps hold counts as 55 ps).
-* The sign-off comparison of run 17's final netlist with the RTL proves 5,854 of 5,862 registers. The other 8 rest on 64 random runs of 20,000 cycles rather than a proof.
+* The fakeram_256x128 macro has a typical-only Liberty view, so every figure that rests on it is an estimate. This covers the SRAM share of the power (38.6 mW of 65.6 mW in run 21) and the SRAM timing at SS and FF, which is taken from the typical view with a wider derate: 0.90 early and 1.10 late on the SRAM's cell delays, with its setup and hold checks raised by 10% (its 50 ps hold counts as 55 ps).
+* The sign-off comparison of run 21's final netlist with the RTL proves 5,854 of 5,862 registers. The other 8 rest on 64 random runs of 20,000 cycles rather than a proof.
 * Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, an extra load of a slot-0 unpack register, an end-of-line test on an empty queued entry, and repeated pushes of a row's line. All four rest on reasoning and on random runs against the model, not on a proof.
 * The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, because the long reset clears it anyway.

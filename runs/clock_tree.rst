@@ -357,3 +357,34 @@ Global route repair cells                 394                 382               
 ========================================  ==================  ==================  ==================
 
 Run 21a kept the tree's figures, halved the largest sink slew and left global routing's hold met after its repair. Run 21b made the branch nets faster without the balance passes moving any group, so the tree grew 3.7 ps wider, its latest register moved to the window's stage-2 registers (whose run 20 error was +8.2 ps), and global routing ended 8 ps worse in setup. Commit 07871a8 took run 21a's change.
+
+Run 21, release 1.1: tree stage against the final database
+----------------------------------------------------------
+
+Run 21 built the tree of commit 07871a8 in one piece with the rest of the flow. The tree stage moved 35 leaf buffers to their registers' centre and split 55 register nets; the balance passes moved one group in each of the first two passes. The tree stage's own report and ``scripts/clock_report.tcl`` on the final database, both at SS:
+
+=====================================  ==================  ========================  ===============
+Figure                                 Tree stage          Final database            Change
+=====================================  ==================  ========================  ===============
+clk insertion                          304.3 ps            307.1 ps                  +2.8 ps
+clk flip-flop skew                     49.9 ps             53.6 ps                   +3.7 ps
+ring_clk insertion                     209.2 ps            215.8 ps                  +6.6 ps
+ring_clk flip-flop skew                26.5 ps             28.7 ps                   +2.2 ps
+SRAMs ahead of their launching regs    3.8 to 41.6 ps      9.8 to 56.6 ps
+Largest clock sink slew, SS            21.0 ps             n/a
+Clock nets split by the ECO stage      n/a                 0
+=====================================  ==================  ========================  ===============
+
+The latest register is a line-buffer hold register at both points (``gen_side[1].hold_register[43]`` at the tree stage, ``gen_side[1].hold_register[108]`` on the final database, which the tree stage put at 294.5 ps), and the earliest ``ram_read[5]`` at both. ``signoff`` measured a clock slew of 21.2 ps at TT, against 36.5 ps in run 20. Per register (``scripts/clock_arrivals.tcl`` on the tree-stage database's estimate and on sign-off's extraction of the final database, compared by ``scripts/clock_arrival_error.py``):
+
+==================================================  ===============  ===============
+Figure                                              Run 20           Run 21
+==================================================  ===============  ===============
+Register error at SS, mean and spread (sd)          +1.0 / 3.4 ps    +0.9 / 3.0 ps
+Register error at SS, range                         -17.1 to +18.1   -18.5 to +12.7
+Register error at FF, mean and spread (sd)          +3.1 / 3.1 ps    +3.0 / 2.8 ps
+Hold paths under 40 ps at FF, clock change, 1%      -5.5 ps          -5.2 ps
+Hold paths under 40 ps at FF, clock change, worst   -13.2 ps         -14.0 ps
+==================================================  ===============  ===============
+
+The -18.5 ps register is the SRAM of slot 1, clocked earlier than the tree stage estimated. The largest errors among the flip-flops are still on the branch nets that the table above names: the latest register came out 12.6 ps after the tree stage's figure for it, on the line buffer's gated hold tree, and the stage-3 pair-sum registers 3.7 ps after on average and 9.7 ps at most. At FF the hold paths under 40 ps lost at most 5.2 ps on 99% of them, inside the 8 ps margin of the tree and global-route stages. The worst, -14.0 ps, is a stream-control register into a line-buffer hold register, at 28.8 ps of slack on the estimate.

@@ -68,6 +68,10 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 21a  global route              trial    -3.4 ps    -20.8 ps   +7.3 ps   0         n/a  n/a        ``clock_tree.rst``, 382 repair cells
 21b  clock tree                trial    -1.3 ps    -1.4 ps    +7.8 ps   n/a       n/a  n/a        ``clock_tree.rst``, 19 branch nets halved
 21b  global route              trial    -11.1 ps   -91.4 ps   +4.9 ps   0         n/a  n/a        ``clock_tree.rst``, 351 repair cells
+21   clock tree                07871a8  -0.7 ps    -1.6 ps    +8.0 ps   n/a       n/a  n/a        ``clock_tree.rst``, 304.3 ps, 49.9 ps
+21   global route              07871a8  -4.8 ps    -34.9 ps   +7.8 ps   0         n/a  n/a        378 repair cells
+21   detailed route            07871a8  -24.6 ps   -148.9 ps  +1.7 ps   0         0    n/a        ``signoff.rst``
+21   ECO, threshold swap       07871a8  +10.3 ps   0          +6.4 ps   0         0    7,140 um2  ``signoff.rst``, release 1.1, SIGNOFF PASS
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
@@ -93,3 +97,5 @@ Runs 19a to 19f are trials for release 1.1, each in a build folder of its own wi
 Run 20 started ``SHP_THREADS=14 make signoff`` in an empty build folder at 8799e76. Its global-route stage stopped in the incremental route after repair (GRT-0228, an edge usage of 65535 against a limit of 3,300), so 13fac8c routes in full after the repair, and ``make final`` went on from the tree-stage database, which it kept. Its first sign-off failed ``electrical`` on one net and ``record``. The edit for 6165530 was made while make ran the project checks, and make started the ECO stage again; that run was stopped, and ``make final`` with every sign-off step ran again at 6165530 from the routed database. That ECO stage repeated the first one's repair, reroute and setup figures exactly, and added the swap of the slow net's driver. Run 20 is therefore no one-piece run of a single commit.
 
 Runs 21a and 21b are trials for the two clock targets that run 20 missed, each in a build folder of its own with a copy of the repository at 7 threads, side by side, from run 20's placed database, through the tree and global-route stages. Run 21a moves every leaf buffer more than 10 um from its registers' centre to it, and run 21b also halves branch nets whose load slew exceeds 40 ps on the estimate (``clock_tree.rst``). Commit 07871a8 took run 21a's change.
+
+Run 21 is release 1.1: ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at 07871a8, from 23:03 to 00:48 (1 h 45 min), with no edit to the flow while it ran. Its tree stage moved 35 leaf buffers to their registers and gave clk 304.3 ps and 49.9 ps (run 21a: 302.7 and 48.3 ps on the same placement; the stage's code differs from the trial's only by one legalization before the leaf splits, which the trial's disabled branch step ran). The ECO stage split no clock net. Its ``signoff run`` ended ``SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, ``record`` included against run 20's record, and every project script passed (``signoff.rst``).

@@ -320,3 +320,53 @@ The first ECO stage, at 13fac8c, gave the same figures without the slew swap, an
    SIGNOFF FAIL shp (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``record`` failed on the cell area (7,141.2 against 7,404.3 um2, 148 allowed) and the wire length (355,077 against 345,980 um, 6,920 allowed), both moved by the changes of this release. Every other check passed: setup +10.7 ps at SS, hold +6.7 ps at FF in both modes, shift setup +339.3 ps, clock latency 261.8 ps, skew 49.4 ps and slew 36.5 ps as sign-off measures them, port skew 17.2 ps, static drop 1.05%, 0 DRC markers, power 65.7 mW, 48,405 cells of 7,141.2 um2. Every project script passed on the same database: views read back, floorplan, stage balance (82.3% to 93.0%), clock report (clk 307.9 and 55.0 ps, ring_clk 216.1 and 28.7 ps), SLVT share 16.2%, routing layers, scan shift through all eight chains, four-state simulation. ``signoff run --record`` then wrote ``runs/signoff.csv`` from this database, and that run ended ``SIGNOFF PASS shp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. It is no sign-off of release 1.1, which needs one ``make signoff`` in one piece at the commit that holds the new record.
+
+Tenth pass (run 21, release 1.1)
+--------------------------------
+
+Run 21 ran ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at 07871a8, the flow of run 20 with the tree stage's leaf buffers moved to their registers (``clock_tree.rst``). Detailed routing ended with 0 markers and no antenna violation, at -24.6 ps of setup at SS and +1.7 ps of hold at FF, with 24 slew violations. The ECO stage split no clock net, repaired setup to 20 ps and hold to 8 ps (146 cells added, 148 changed), routed every net again with 0 markers, and swapped seven cells for setup and one driver for slew:
+
+.. code-block:: text
+
+   eco: split 0 clock leaves wider than 30 um or with slow sinks
+   eco: after ECO SS: setup WNS 5.8 ps, TNS 0.0 ps, hold WNS 23.1 ps
+   eco: after ECO FF: setup WNS 340.5 ps, TNS 0.0 ps, hold WNS 6.4 ps
+   eco: slew swap: 1 drivers made faster
+   eco: threshold swap: 7 cells made faster, to a setup margin of 10 ps
+   eco: after threshold swap SS: setup WNS 10.3 ps, TNS 0.0 ps, hold WNS 23.1 ps
+   eco: after threshold swap: 0 slew and 0 capacitance violations
+
+Its ``signoff run``, the step of ``make signoff``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 201 s
+   PASS  slack        42 of 42 items passed, 202 s
+   PASS  clocks       16 of 16 items passed, 385 s
+   PASS  drc          3 of 3 items passed, 397 s
+   PASS  ir           2 of 2 items passed, 461 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` compared the run with run 20's record, which commit f100ea7 wrote. Figures of that run: setup slack +10.3 ps at SS, shift setup +331.0 ps, hold slack +6.4 ps at FF in both modes, static drop 1.09%, power 65.6 mW (38.6 mW of it in the SRAMs' typical-only Liberty view, an estimate; leakage 2.12 mW), clock latency 261.7 ps and skew 48.4 ps as ``signoff`` measures them, clock slew 21.2 ps, port skew 18.5 ps, 48,391 placed cells of 7,139.8 um2, utilization 57.0%, wire 355,474 um, 0 DRC markers.
+
+The project scripts on the same database, from the steps of ``make signoff``: ``make views`` wrote every view and read each back; the floorplan and routing-layer checks pass; the stage balance passes with stages 3 to 11 at 82.6% to 93.1%; the clock report passes for both clocks (clk 307.1 ps and 53.6 ps, ring_clk 215.8 ps and 28.7 ps, SRAMs 9.8 to 56.6 ps ahead of their launching registers, ``clock_tree.rst``); the SLVT share is 15.9%; the scan shift simulation on the final netlist passes on every chain (764, 764, 763, 763, 763, 763, 763 on ``clk`` and 446 on ``ring_clk``, each alone and with both clocks together); the four-state simulation passes (4 runs).
+
+Hold cells by path kind, as the tree and ECO stages count them:
+
+===========================  =====================  =====================
+Point in the flow            run 20                 run 21
+===========================  =====================  =====================
+tree stage                   785 (179 / 606)        782 (178 / 604)
+routed database              954 (222 / 732)        938 (223 / 715)
+final database               1,081 (249 / 832)      1,066 (246 / 820)
+===========================  =====================  =====================
+
+The first figure is the total, and the pair gives scan shift and functional paths.
+
+After the make run had ended, ``signoff run signoff/shp.toml --release --out build/signoff_release -j 8`` on the same build folder applied the release bars, under which an open item fails, and ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

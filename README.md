@@ -2,71 +2,72 @@
 
 Joaquinite-SHP is a direction-adaptive luma sharpener for one camera pipe of an ISP. It takes two 10-bit pixels a cycle on an AXI4-Stream subset, keeps four lines in eight 256x128 SRAMs, finds the edge direction among eight orientations in each 5x5 window, filters along and across the edge, and adds the gained, cored and clamped detail back. Its configuration registers sit on a daisy-chained ring on a clock of their own and take effect at start of frame. The block is hardened on ASAP7 at 1.0 GHz as one flat macro.
 
-<img src="runs/route.png" width="480" alt="Final layout of run 20: SRAM row along the north edge, datapath below it">
+<img src="runs/route.png" width="480" alt="Final layout of run 21, release 1.1: SRAM row along the north edge, datapath below it">
 
-The picture is the final database of run 20, drawn by `make picture`: cells coloured by kind over the eight SRAMs along the north edge. `make unit-picture` colours the same cells by unit ([runs/placement.rst](runs/placement.rst)).
+The picture is the final database of run 21 (release 1.1), drawn by `make picture`: cells coloured by kind over the eight SRAMs along the north edge. `make unit-picture` colours the same cells by unit ([runs/placement.rst](runs/placement.rst)).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the system view (ring, reset order, update procedure) is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 (commit b20eeb8, tag `release-1.0`) is the signed-off release: run 17, `SHP_THREADS=14 make signoff` in one piece at ee7c3a1, ended `SIGNOFF PASS shp: 29 passed`, and run 18 repeated it from a clean checkout on another machine with the same verdict. Its section below keeps its figures.
+Release 1.1, the first recovery pass after sign-off, is signed off by run 21: `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `record` included, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst), tenth pass). `signoff run signoff/shp.toml --release` on run 21's build folder, after its make run had ended, applied the release bars and ended SIGNOFF PASS too. Every target of the release is met (table below). The commits after 07871a8 change documents, run records and pictures only, so run 21's figures stand for the release.
 
-Release 1.1, the first recovery pass after sign-off, is not made yet. Its flow is complete at commit 6165530, and run 20 laid it out from an empty build folder at 14 threads: `make signoff` at 8799e76 stopped in the global-route stage, which 13fac8c fixed, and the run went on from the tree-stage database; its ECO stage ran again at 6165530 after its first sign-off failed `electrical` on one net. Run 20's last `signoff run` ended `SIGNOFF FAIL shp (not signed off): 28 passed; failed: record`, and `record` failed only because the cell area (-3.6%) and the wire length (+2.6%) moved by more than its 2%. `signoff run signoff/shp.toml --record` on the same database then wrote `runs/signoff.csv` and ended `SIGNOFF PASS shp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.1 needs one `make signoff` in one piece from an empty build folder at the commit that holds that record, and it has not run. The RTL is frozen (see below). `signoff/pending` is empty.
+Release 1.0 (commit b20eeb8, tag `release-1.0`) stays buildable from its commit, and its section below keeps its figures. The RTL is frozen (see below). `signoff/pending` is empty.
 
 ### Releases
 
 | Release | Commit | Run | Sign-off | Placed cells | Power (outside SRAMs) | clk insertion / skew, tree stage and final |
 |---|---|---|---|---|---|---|
 | 1.0 | b20eeb8 | 17, at ee7c3a1 | `SIGNOFF PASS shp: 29 passed` | 53,074 | 66.9 mW (28.3 mW) | 319.7 / 53.5 ps, 337.5 / 77.1 ps |
-| 1.1 (not made) | pending | 20, at 6165530 | `SIGNOFF FAIL shp: 28 passed; failed: record` | 48,405 | 65.7 mW (27.1 mW) | 302.7 / 48.3 ps, 307.9 / 55.0 ps |
+| 1.1 | tag `release-1.1` | 21, at 07871a8 | `SIGNOFF PASS shp: 29 passed` | 48,391 | 65.6 mW (27.0 mW) | 304.3 / 49.9 ps, 307.1 / 53.6 ps |
+
+Run 20, at 6165530, laid out release 1.1's flow before its last change, in three parts rather than one piece; its figures are in the run records and in the Power table.
 
 ### Release 1.1 targets against release 1.0
 
-| Target | Release 1.0 (run 17) | Run 20 | Met |
+| Target | Release 1.0 (run 17) | Release 1.1 (run 21) | Met |
 |---|---|---|---|
-| SIGNOFF PASS, every project script passing | pass | record failed, rerecorded; every project script passed | not yet |
-| Placed cells without taps and fill, at most 51,500 | 53,074 (7,435.3 um2) | 48,405 (7,141.2 um2) | yes |
-| Hold cells, at most 1,500, hold met at FF in both modes | 3,073 (1,910 on shift paths), +4.9 ps | 1,081 (249 on shift paths), +6.7 ps in both modes | yes |
-| clk within 5 ps of the tree stage in insertion and in skew | +17.8 ps and +23.6 ps | +5.2 ps and +6.7 ps | no |
-| clk skew at most 70 ps | 77.1 ps | 55.0 ps | yes |
-| No clock net split after the tree stage | 2 split | 1 split | no |
-| Power outside the SRAMs below 28.3 mW | 28.3 mW | 27.1 mW | yes |
+| SIGNOFF PASS, every project script passing | pass | pass, every project script passed | yes |
+| Placed cells without taps and fill, at most 51,500 | 53,074 (7,435.3 um2) | 48,391 (7,139.8 um2) | yes |
+| Hold cells, at most 1,500, hold met at FF in both modes | 3,073 (1,910 on shift paths), +4.9 ps | 1,066 (246 on shift paths), +6.4 ps in both modes | yes |
+| clk within 5 ps of the tree stage in insertion and in skew | +17.8 ps and +23.6 ps | +2.8 ps and +3.7 ps | yes |
+| clk skew at most 70 ps | 77.1 ps | 53.6 ps | yes |
+| No clock net split after the tree stage | 2 split | none split | yes |
+| Power outside the SRAMs below 28.3 mW | 28.3 mW | 27.0 mW | yes |
 
-Each clock figure is `scripts/clock_report.tcl` on the final database against the tree stage's own report, both at SS.
+Each clock figure is `scripts/clock_report.tcl` on the final database against the tree stage's own report, both at SS. Run 20 missed two of these targets: its clk tree came out 5.2 ps later and 6.7 ps wider than the tree stage's, and its ECO stage split one clock net ([runs/clock_tree.rst](runs/clock_tree.rst)).
 
 ### Power
 
-Sign-off's power check at TT over the workload's window (15,359 ns of the `workload` run), by group. Leakage is counted inside the groups. The hold cells' share is `scripts/power_groups.py` on sign-off's per-instance report of the same run.
+Sign-off's power check at SS over the workload's window (15,359 ns of the `workload` run), by group. Leakage is counted inside the groups. The hold cells' share is `scripts/power_groups.py` on sign-off's per-instance report of the same run.
 
-| Group | Release 1.0 (run 17) | Run 20 | Moved by |
-|---|---|---|---|
-| Clock network | 8.51 mW | 7.67 mW | no dummy loads (1,075 clock cells at the tree stage against 1,544), double spacing on the clk wires, a lower balance window |
-| Sequential | 6.37 mW | 6.35 mW | |
-| Combinational | 13.41 mW | 13.07 mW | fewer placement buffers (global placement keeps none of its own), fewer hold cells |
-| SRAMs (estimate) | 38.59 mW | 38.59 mW | |
-| Total | 66.90 mW | 65.69 mW | |
-| Outside the SRAMs | 28.30 mW | 27.09 mW | |
-| Leakage | 2.07 mW | 2.12 mW | SLVT share 11.4% to 16.2% |
-| Hold cells | 3,073 cells, 0.290 mW | 1,081 cells, 0.116 mW | hold margins set from measured errors |
+| Group | Release 1.0 (run 17) | Run 20 | Release 1.1 (run 21) | Moved by |
+|---|---|---|---|---|
+| Clock network | 8.51 mW | 7.67 mW | 7.66 mW | no dummy loads (1,075 clock cells at the tree stage against 1,544), double spacing on the clk wires, a lower balance window |
+| Sequential | 6.37 mW | 6.35 mW | 6.35 mW | |
+| Combinational | 13.41 mW | 13.07 mW | 13.03 mW | fewer placement buffers (global placement keeps none of its own), fewer hold cells |
+| SRAMs (estimate) | 38.59 mW | 38.59 mW | 38.59 mW | |
+| Total | 66.90 mW | 65.69 mW | 65.64 mW | |
+| Outside the SRAMs | 28.30 mW | 27.09 mW | 27.04 mW | |
+| Leakage | 2.07 mW | 2.12 mW | 2.12 mW | SLVT share 11.4% to 15.9% |
+| Hold cells | 3,073 cells, 0.290 mW | 1,081 cells, 0.116 mW | 1,066 cells, 0.111 mW | hold margins set from measured errors |
 
 ### What changed for release 1.1
 
-Each change was judged at the tree stage or global route in trial runs 19a to 19f before run 20 ([runs/runs.rst](runs/runs.rst)), and each is a row of the design review (P1 to P5 in [doc/design_review.rst](doc/design_review.rst)).
+Each change was judged at the tree stage or global route in trial runs 19a to 19f and 21a to 21b before a full run ([runs/runs.rst](runs/runs.rst)), and each is a row of the design review (P1 to P5 in [doc/design_review.rst](doc/design_review.rst)).
 
 - The routed clk tree of run 17 ran later than the tree stage's estimate because signal wires beside the clock wires added up to 25% of capacitance on nets that routed the same as in run 14. Every clk net now has double spacing on M4 to M7, with the estimate's capacitance refitted (0.117 fF/um). The tree builder adds no dummy loads, so every leaf net is balanced and can be split, and the balance window is 250 to 305 ps. The tree stage splits leaves over 27 um or 40 ps of sink slew ([runs/clock_tree.rst](runs/clock_tree.rst)).
-- Hold is repaired to 8 ps at the tree and global-route stages and at the ECO stage, margins derived in the specification from the measured errors of run 19a and run 17, against 15 ps before. Hold cells fell from 3,073 to 1,081.
+- The tree stage moves every leaf buffer that stands more than 10 um from its registers' centre to that centre (35 in run 21). In run 20 a gated tree's leaf buffer stood 49.7 um from its four registers, and the ECO stage split that net for 71.2 ps of routed sink slew. With the move, the tree stage's largest clock sink slew fell from 42.3 to 21.0 ps, sign-off's clock slew from 36.5 to 21.2 ps, and the ECO stage split no clock net.
+- Hold is repaired to 8 ps at the tree and global-route stages and at the ECO stage, margins derived in the specification from the measured errors of run 19a and run 17, against 15 ps before. Hold cells fell from 3,073 to 1,066.
 - Global placement keeps none of its own buffering, which took 2,417 cells off the placed database (run 19c). A placement density of 0.50, tried to follow the specification's west-to-east strip, cost 10% of wire and about 45 ps of setup, so 0.62 stays and the specification describes the placement as it is ([runs/placement.rst](runs/placement.rst)).
 - The global-route stage routes in full after its repair, since the incremental route stopped with GRT-0228 once the clk nets had double spacing. The ECO stage also swaps the driver of a net left over the slew limit one threshold faster.
 - The README and the routing record say which stages repeat (P5).
 
 ### Open
 
-- Release 1.1 itself: one `make signoff` in one piece from an empty build folder at the commit that holds run 20's record.
-- clk tree against the tree stage: the final database's insertion is 5.2 ps later and its skew 6.7 ps wider than the tree stage's (307.9 and 55.0 ps against 302.7 and 48.3 ps), just outside the 5 ps of the target. Per register the final arrivals lie +1.0 ps from the estimate on average (3.4 ps of spread, against +3.6 and 6.5 ps in run 17), and the largest error, +18.1 ps on the line buffer's `active_select` registers, comes from one branch net with two leaf buffers 40 um from the rest, routed 115 um long over a 74 um box, whose far sink read 59.3 ps of slew against 22.5 ps on the estimate. The latest register moved from a line-buffer hold register to a stage-3 register. One attempt so far ([runs/clock_tree.rst](runs/clock_tree.rst)).
-- The ECO stage still split one clock net in run 20: a leaf of four line-buffer hold registers, 14.3 um wide, whose buffer stood 40 um from them, since the tree stage moves a leaf buffer to its registers only when it splits the net. Detailed routing laid it as 87 um of M2 and M3 wire, with a sink slew of 71.2 ps at SS. The clock layer range of M4 to M7 binds only the global route's guides: 9,882 um of the 19,341 um of clock wire in run 20's routed database is on M2 and M3 (11,046 um of 21,270 um in run 17's). One attempt so far.
+- The routed clk tree follows the built one within the release's 5 ps, but single registers still move more: per register, run 21's final arrivals lay +0.9 ps from the tree stage's estimate on average, with 3.0 ps of spread and -18.5 to +12.7 ps of range at SS. The largest errors sit on branch nets with 16 loads and 40 to 60 ps of slew on the estimate, which routing makes slower still ([runs/clock_tree.rst](runs/clock_tree.rst)). Halving such nets (trial 21b) widened the tree at the stage and cost 8 ps of setup at global route, so it was not taken; whether it narrows the routed error was not measured, since 21b was not routed in detail.
 - The SRAM of slot 0 is clocked only 9.8 ps ahead of its launching registers (target about 40 ps), because no tree net near it is early enough, as in release 1.0 (26.5 ps).
-- Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs (150 um of run 20's leaf clock wire lies over an SRAM).
+- Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs. The M4 to M7 range for clock nets binds the global route's guides only: in run 21, 9,481 um of the 19,083 um of routed clock wire lay on M2 and M3 (run 20: 9,882 of 19,341 um), most of it on leaf nets near their registers, and 51 um of it on the net from the SRAM of slot 0's own clock buffer.
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
 - The `rtl` check rests 8 of 5,862 registers on 64 random runs of 20,000 cycles rather than a proof.
@@ -74,28 +75,41 @@ Each change was judged at the tree stage or global route in trial runs 19a to 19
 
 ## Targets
 
-All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of each run, and the scripts' figures from the same database. Run 20 is release 1.1's layout, not yet signed off (see Status).
+All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of each run, and the scripts' figures from the same database.
 
-| Target | Limit | Release 1.0 (run 17) | Run 20 | Source |
+| Target | Limit | Release 1.0 (run 17) | Release 1.1 (run 21) | Source |
 |---|---|---|---|---|
-| Pixel clock, setup | 1.0 GHz | WNS +10.7 ps | WNS +10.7 ps | signoff |
-| Hold, every corner | met | +4.9 ps at FF | +6.7 ps at FF | signoff |
-| Ring clock, scan shift | 100 MHz each | shift setup +339.8 ps at SS; ring paths met | shift setup +339.3 ps at SS; ring paths met | signoff |
+| Pixel clock, setup | 1.0 GHz | WNS +10.7 ps | WNS +10.3 ps | signoff |
+| Hold, every corner | met | +4.9 ps at FF | +6.4 ps at FF in both modes | signoff |
+| Ring clock, scan shift | 100 MHz each | shift setup +339.8 ps at SS; ring paths met | shift setup +331.0 ps at SS; ring paths met | signoff |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | in both modes' SDC | signoff sdc |
-| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 28.9 ps | port skew 17.2 ps | signoff sdc, clocks |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 28.9 ps | port skew 18.5 ps | signoff sdc, clocks |
 | Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | 11 cycles on every beat | bench |
 | Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | 1,920 cycles | bench |
-| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.0% to 92.2% on the final database | 82.3% to 93.0% on the final database | stage balance script |
-| Clock insertion | at most 350 ps | 337.5 ps (clk), 224.0 ps (ring_clk) | 307.9 ps (clk), 216.1 ps (ring_clk) | clock report |
-| Clock skew | at most 80 ps | 77.1 ps (clk), 56.0 ps (ring_clk) | 55.0 ps (clk), 28.7 ps (ring_clk) | clock report |
-| Clock slew | at most 60 ps | 52.0 ps at TT (signoff's latency 276.2 ps, skew 72.3 ps) | 36.5 ps at TT (signoff's latency 261.8 ps, skew 49.4 ps) | signoff clocks |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.0% to 92.2% on the final database | 82.6% to 93.1% on the final database | stage balance script |
+| Clock insertion | at most 350 ps | 337.5 ps (clk), 224.0 ps (ring_clk) | 307.1 ps (clk), 215.8 ps (ring_clk) | clock report |
+| Clock skew | at most 80 ps | 77.1 ps (clk), 56.0 ps (ring_clk) | 53.6 ps (clk), 28.7 ps (ring_clk) | clock report |
+| Clock slew | at most 60 ps | 52.0 ps at TT (signoff's latency 276.2 ps, skew 72.3 ps) | 21.2 ps at TT (signoff's latency 261.7 ps, skew 48.4 ps) | signoff clocks |
 | Outline | about 1.8:1 at 54%, die at most 34,100 um2 | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um (34,099.9 um2) | unchanged | floorplan check, signoff goals |
 | Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | unchanged | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | signal wires up to M7 | routing-layer check, signoff routing |
-| Static IR drop | 3% a rail, 2 mW an SRAM | 1.01% on VDD and 1.03% on VSS | 1.05% | signoff ir |
-| SLVT share | at most 35% | 11.4% | 16.2% | SLVT share script |
-| Size | about 50,000 placed cells | 53,074 placed standard cells without taps and fill (6.1% over the plan), 7,435.3 um2 | 48,405 placed standard cells without taps and fill (3.2% under the plan), 7,141.2 um2 | signoff placement |
-| Power | (no limit) | 66.9 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | 65.7 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
+| Static IR drop | 3% a rail, 2 mW an SRAM | 1.01% on VDD and 1.03% on VSS | 1.09% | signoff ir |
+| SLVT share | at most 35% | 11.4% | 15.9% | SLVT share script |
+| Size | about 50,000 placed cells | 53,074 placed standard cells without taps and fill (6.1% over the plan), 7,435.3 um2 | 48,391 placed standard cells without taps and fill (3.2% under the plan), 7,139.8 um2 | signoff placement |
+| Power | (no limit) | 66.9 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | 65.6 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `release-1.1`, which added this section. It is signed off by run 21, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, from 23:03 to 00:48 on this machine, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `runs/signoff.csv` was recorded from run 20's final database (commit f100ea7) before run 21, and run 21's `record` check passed against it. The commits after 07871a8 change documents, run records and pictures only.
+
+Closed at release 1.1, from run 21 (figures against release 1.0's run 17):
+
+- Every target of the release above, and every target of the requirements as at release 1.0 (Targets table).
+- Placed standard cells 48,391 (7,139.8 um2) against 53,074; hold cells 782 at the tree stage, 938 on the routed database and 1,066 on the final database (178, 223 and 246 on scan shift paths) against 2,398, 2,683 and 3,073; hold met at FF in both modes (+6.4 ps).
+- The clk tree on the final database 2.8 ps later and 3.7 ps wider than the tree stage built it (307.1 / 53.6 ps against 304.3 / 49.9 ps), against 17.8 and 23.6 ps in release 1.0; no clock net split after the tree stage.
+- Power at the workload 65.6 mW, 27.0 mW of it outside the SRAMs against 28.3 mW, split by group above.
+- `make views` wrote every hand-off view from run 21's final database and read each back; the project scripts all passed on it (clock report, stage balance, floorplan, routing layers, SLVT share 15.9%, scan shift through all eight chains, four-state simulation).
+- Design review P1 to P5 ([doc/design_review.rst](doc/design_review.rst)), with the run that covers each.
 
 ## Release 1.0
 
