@@ -110,6 +110,8 @@ Closed at release 1.1, from run 21 (figures against release 1.0's run 17):
 - Power at the workload 65.6 mW, 27.0 mW of it outside the SRAMs against 28.3 mW, split by group above.
 - `make views` wrote every hand-off view from run 21's final database and read each back; the project scripts all passed on it (clock report, stage balance, floorplan, routing layers, SLVT share 15.9%, scan shift through all eight chains, four-state simulation).
 - Design review P1 to P5 ([doc/design_review.rst](doc/design_review.rst)), with the run that covers each.
+- CI (`.ci/run`, which calls `make ci`) passed at a2ccf58, whose flow, scripts and constraints are those of 07871a8, in 1,003 s on this machine, in a fresh clone with an empty HOME.
+- The integration notes ([doc/integration.rst](doc/integration.rst)) give run 21's power, static drop, clock and port-timing figures from its hand-off views.
 
 ## Release 1.0
 
@@ -141,7 +143,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 718 s at commit 6165530 on this machine, through `.ci/run` in a fresh clone with an empty HOME, and passed (760 s at 3ec8e21, 793 s at the release 1.0 commit b20eeb8). `.ci/run` installs what is missing and calls it.
+It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 1,003 s at commit a2ccf58 on this machine, through `.ci/run` in a fresh clone with an empty HOME, and passed (718 s at 6165530, 793 s at the release 1.0 commit b20eeb8). The commits after a2ccf58 change documents only. `.ci/run` installs what is missing and calls it.
 
 Other targets:
 
