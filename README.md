@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1, the first recovery pass after sign-off, is signed off by run 21: `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `record` included, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst), tenth pass). `signoff run signoff/shp.toml --release` on run 21's build folder, after its make run had ended, applied the release bars and ended SIGNOFF PASS too. Every target of the release is met (table below). The commits after 07871a8 change documents, run records and pictures only, so run 21's figures stand for the release.
+Release 1.1 (commit 3e452fc, tag `release-1.1`), the first recovery pass after sign-off, is signed off by run 21: `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `record` included, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst), tenth pass). `signoff run signoff/shp.toml --release` on run 21's build folder, after its make run had ended, applied the release bars and ended SIGNOFF PASS too. Every target of the release is met (table below). The commits after 07871a8 change documents, run records and pictures only, so run 21's figures stand for the release.
 
 Release 1.0 (commit b20eeb8, tag `release-1.0`) stays buildable from its commit, and its section below keeps its figures. The RTL is frozen (see below). `signoff/pending` is empty.
 
@@ -19,7 +19,7 @@ Release 1.0 (commit b20eeb8, tag `release-1.0`) stays buildable from its commit,
 | Release | Commit | Run | Sign-off | Placed cells | Power (outside SRAMs) | clk insertion / skew, tree stage and final |
 |---|---|---|---|---|---|---|
 | 1.0 | b20eeb8 | 17, at ee7c3a1 | `SIGNOFF PASS shp: 29 passed` | 53,074 | 66.9 mW (28.3 mW) | 319.7 / 53.5 ps, 337.5 / 77.1 ps |
-| 1.1 | tag `release-1.1` | 21, at 07871a8 | `SIGNOFF PASS shp: 29 passed` | 48,391 | 65.6 mW (27.0 mW) | 304.3 / 49.9 ps, 307.1 / 53.6 ps |
+| 1.1 | 3e452fc | 21, at 07871a8 | `SIGNOFF PASS shp: 29 passed` | 48,391 | 65.6 mW (27.0 mW) | 304.3 / 49.9 ps, 307.1 / 53.6 ps |
 
 Run 20, at 6165530, laid out release 1.1's flow before its last change, in three parts rather than one piece; its figures are in the run records and in the Power table.
 
@@ -100,7 +100,7 @@ All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row 
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`, which added this section. It is signed off by run 21, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, from 23:03 to 00:48 on this machine, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `runs/signoff.csv` was recorded from run 20's final database (commit f100ea7) before run 21, and run 21's `record` check passed against it. The commits after 07871a8 change documents, run records and pictures only.
+Release 1.1 is commit 3e452fc (tag `release-1.1`), whose parent a2ccf58 added this section. It is signed off by run 21, `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, from 23:03 to 00:48 on this machine, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `runs/signoff.csv` was recorded from run 20's final database (commit f100ea7) before run 21, and run 21's `record` check passed against it. The commits after 07871a8 change documents, run records and pictures only.
 
 Closed at release 1.1, from run 21 (figures against release 1.0's run 17):
 
