@@ -388,3 +388,20 @@ Hold paths under 40 ps at FF, clock change, worst   -13.2 ps         -14.0 ps
 ==================================================  ===============  ===============
 
 The -18.5 ps register is the SRAM of slot 1, clocked earlier than the tree stage estimated. The largest errors among the flip-flops are still on the branch nets that the table above names: the latest register came out 12.6 ps after the tree stage's figure for it, on the line buffer's gated hold tree, and the stage-3 pair-sum registers 3.7 ps after on average and 9.7 ps at most. At FF the hold paths under 40 ps lost at most 5.2 ps on 99% of them, inside the 8 ps margin of the tree and global-route stages. The worst, -14.0 ps, is a stream-control register into a line-buffer hold register, at 28.8 ps of slack on the estimate.
+
+Trial 21b routed
+----------------
+
+After release 1.1's run had ended, trial 21b's global-route database was routed in detail at 14 threads with ``flow/route.tcl`` (0 markers, no antenna violation, setup -6.6 ps at SS and hold -0.7 ps at FF on the extraction, against -24.6 and +1.7 ps in run 21). ``scripts/clock_arrivals.tcl`` on its tree-stage estimate and its routed extraction, against the same figures of run 21, both before the ECO stage and at SS, over the clk flip-flops:
+
+==========================================  ==================  ==================
+Figure, routed database against the stage   Run 21              Run 21b
+==========================================  ==================  ==================
+clk insertion, stage and routed             304.3 / 307.4 ps    304.3 / 306.3 ps
+clk flip-flop skew, stage and routed        49.9 / 53.2 ps      52.0 / 56.8 ps
+Register error, mean and spread (sd)        +0.3 / 2.6 ps       +2.2 / 3.7 ps
+Register error, range                       -7.0 to +13.0 ps    -8.1 to +10.6 ps
+Latest register                             line-buffer hold    window (st02)
+==========================================  ==================  ==================
+
+Halving the slow branch nets took 2.4 ps off the largest register error but raised the mean error by 1.9 ps and the spread by 1.1 ps, and the routed skew ended 4.8 ps over the stage's, against 3.3 ps in run 21. It is no better measure of the routed tree, so it stays out of the flow. Its better setup after detailed routing comes from a different tree and repair, and was not traced.

@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.1 (commit 3e452fc, tag `release-1.1`), the first recovery pass after sign-off, is signed off by run 21: `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `record` included, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst), tenth pass). `signoff run signoff/shp.toml --release` on run 21's build folder, after its make run had ended, applied the release bars and ended SIGNOFF PASS too. Every target of the release is met (table below). The commits after 07871a8 change documents, run records and pictures only, so run 21's figures stand for the release.
 
-Release 1.0 (commit b20eeb8, tag `release-1.0`) stays buildable from its commit, and its section below keeps its figures. The RTL is frozen (see below). `signoff/pending` is empty.
+Release 1.0 (commit b20eeb8, tag `release-1.0`) keeps its section below and its figures. Run 18 rebuilt it from a clean checkout of that commit; it was not rebuilt again in this pass. The RTL is frozen (see below). `signoff/pending` is empty.
 
 ### Releases
 
@@ -65,7 +65,7 @@ Each change was judged at the tree stage or global route in trial runs 19a to 19
 
 ### Open
 
-- The routed clk tree follows the built one within the release's 5 ps, but single registers still move more: per register, run 21's final arrivals lay +0.9 ps from the tree stage's estimate on average, with 3.0 ps of spread and -18.5 to +12.7 ps of range at SS. The largest errors sit on branch nets with 16 loads and 40 to 60 ps of slew on the estimate, which routing makes slower still ([runs/clock_tree.rst](runs/clock_tree.rst)). Halving such nets (trial 21b) widened the tree at the stage and cost 8 ps of setup at global route, so it was not taken; whether it narrows the routed error was not measured, since 21b was not routed in detail.
+- The routed clk tree follows the built one within the release's 5 ps, but single registers still move more: per register, run 21's final arrivals lay +0.9 ps from the tree stage's estimate on average, with 3.0 ps of spread and -18.5 to +12.7 ps of range at SS. The largest errors sit on branch nets with 16 loads and 40 to 60 ps of slew on the estimate, which routing makes slower still ([runs/clock_tree.rst](runs/clock_tree.rst)). Halving such nets (trial 21b) widened the tree at the stage and, routed in detail, cut the largest register error from +13.0 to +10.6 ps but raised the mean error from +0.3 to +2.2 ps and the spread from 2.6 to 3.7 ps, so it was not taken.
 - The SRAM of slot 0 is clocked only 9.8 ps ahead of its launching registers (target about 40 ps), because no tree net near it is early enough, as in release 1.0 (26.5 ps).
 - Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs. The M4 to M7 range for clock nets binds the global route's guides only: in run 21, 9,481 um of the 19,083 um of routed clock wire lay on M2 and M3 (run 20: 9,882 of 19,341 um), most of it on leaf nets near their registers, and 51 um of it on the net from the SRAM of slot 0's own clock buffer.
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
