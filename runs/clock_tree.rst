@@ -405,3 +405,20 @@ Latest register                             line-buffer hold    window (st02)
 ==========================================  ==================  ==================
 
 Halving the slow branch nets took 2.4 ps off the largest register error but raised the mean error by 1.9 ps and the spread by 1.1 ps, and the routed skew ended 4.8 ps over the stage's, against 3.3 ps in run 21. It is no better measure of the routed tree, so it stays out of the flow. Its better setup after detailed routing comes from a different tree and repair, and was not traced.
+
+Trial 21c: a longer reach for the SRAM taps
+-------------------------------------------
+
+The SRAM of slot 0 stands at the west end of the row, where no ungated tree net within the taps' reach of 60 um is early enough: in run 21 its own buffer landed 34.1 ps after its target, and the SRAM was clocked only 3.8 ps ahead of its launching registers at the tree stage (9.8 ps on the final database, against about 40 ps in the specification). Trial 21c ran the tree stage of 07871a8 on run 21's placed database at 14 threads, with the reach raised to 150 um for the SRAM taps and the last balance pass:
+
+==========================================  ==================  ==================
+Figure, tree stage                          Run 21              Run 21c
+==========================================  ==================  ==================
+SRAM of slot 0, tap against its target      +34.1 ps            +28.2 ps
+SRAM of slot 0, ahead of its registers      3.8 ps              13.4 ps
+clk insertion / skew                        304.3 / 49.9 ps     300.4 / 45.9 ps
+Hold cells (shift)                          782 (178)           768 (176)
+After repair, setup SS / hold FF            -0.7 / +8.0 ps      -0.3 / +5.0 ps
+==========================================  ==================  ==================
+
+The tap took a net 77.6 um away, whose wire ate most of what the earlier net gave, and the SRAM of slot 1 moved to a net 80.4 um away. The slot-0 SRAM stays 27 ps short of its lead, so the longer reach is not the fix; a branch of its own from the trunk, with delay cells to set its arrival, is the next step. Not routed, and not in the flow.

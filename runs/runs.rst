@@ -69,6 +69,7 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 21b  clock tree                trial    -1.3 ps    -1.4 ps    +7.8 ps   n/a       n/a  n/a        ``clock_tree.rst``, 19 branch nets halved
 21b  global route              trial    -11.1 ps   -91.4 ps   +4.9 ps   0         n/a  n/a        ``clock_tree.rst``, 351 repair cells
 21b  detailed route            trial    -6.6 ps    -9.3 ps    -0.7 ps   0         0    n/a        ``clock_tree.rst``, routed after run 21
+21c  clock tree                trial    -0.3 ps    -0.4 ps    +5.0 ps   n/a       n/a  n/a        ``clock_tree.rst``, SRAM taps reach 150 um
 21   clock tree                07871a8  -0.7 ps    -1.6 ps    +8.0 ps   n/a       n/a  n/a        ``clock_tree.rst``, 304.3 ps, 49.9 ps
 21   global route              07871a8  -4.8 ps    -34.9 ps   +7.8 ps   0         n/a  n/a        378 repair cells
 21   detailed route            07871a8  -24.6 ps   -148.9 ps  +1.7 ps   0         0    n/a        ``signoff.rst``

@@ -66,7 +66,7 @@ Each change was judged at the tree stage or global route in trial runs 19a to 19
 ### Open
 
 - The routed clk tree follows the built one within the release's 5 ps, but single registers still move more: per register, run 21's final arrivals lay +0.9 ps from the tree stage's estimate on average, with 3.0 ps of spread and -18.5 to +12.7 ps of range at SS. The largest errors sit on branch nets with 16 loads and 40 to 60 ps of slew on the estimate, which routing makes slower still ([runs/clock_tree.rst](runs/clock_tree.rst)). Halving such nets (trial 21b) widened the tree at the stage and, routed in detail, cut the largest register error from +13.0 to +10.6 ps but raised the mean error from +0.3 to +2.2 ps and the spread from 2.6 to 3.7 ps, so it was not taken.
-- The SRAM of slot 0 is clocked only 9.8 ps ahead of its launching registers (target about 40 ps), because no tree net near it is early enough, as in release 1.0 (26.5 ps).
+- The SRAM of slot 0 is clocked only 9.8 ps ahead of its launching registers (target about 40 ps), because no tree net near it is early enough, as in release 1.0 (26.5 ps). A tap reach of 150 um instead of 60 um brought it to 13.4 ps at the tree stage (trial 21c), still short, and is not in the flow.
 - Clock nets are not routed ahead of the signal nets, and no guide keeps leaf nets off the SRAMs. The M4 to M7 range for clock nets binds the global route's guides only: in run 21, 9,481 um of the 19,083 um of routed clock wire lay on M2 and M3 (run 20: 9,882 of 19,341 um), most of it on leaf nets near their registers, and 51 um of it on the net from the SRAM of slot 0's own clock buffer.
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
