@@ -100,4 +100,6 @@ Run 20 started ``SHP_THREADS=14 make signoff`` in an empty build folder at 8799e
 
 Runs 21a and 21b are trials for the two clock targets that run 20 missed, each in a build folder of its own with a copy of the repository at 7 threads, side by side, from run 20's placed database, through the tree and global-route stages. Run 21a moves every leaf buffer more than 10 um from its registers' centre to it, and run 21b also halves branch nets whose load slew exceeds 40 ps on the estimate (``clock_tree.rst``). Commit 07871a8 took run 21a's change.
 
+After run 21 had ended, trial 21b's global-route database was routed in detail to measure its clock error, and run 21c ran the tree stage of 07871a8 on run 21's placed database with a reach of 150 um for the SRAM taps (``clock_tree.rst``). Neither change is in the flow.
+
 Run 21 is release 1.1: ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at 07871a8, from 23:03 to 00:48 (1 h 45 min), with no edit to the flow while it ran. Its tree stage moved 35 leaf buffers to their registers and gave clk 304.3 ps and 49.9 ps (run 21a: 302.7 and 48.3 ps on the same placement; the stage's code differs from the trial's only by one legalization before the leaf splits, which the trial's disabled branch step ran). The ECO stage split no clock net. Its ``signoff run`` ended ``SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, ``record`` included against run 20's record, and every project script passed (``signoff.rst``).
