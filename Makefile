@@ -207,7 +207,7 @@ ci:
 # Full sign-off from a clean build
 # Every step runs even after a failure, and the target fails at the end if
 # any of them did, so one run shows every open item.
-SIGNOFF_STEPS := signoff-run views check-floorplan-final stage-balance-final clock-report vt-share check-layers \
+SIGNOFF_STEPS := signoff-run scan-enable-paths views check-floorplan-final stage-balance-final clock-report vt-share check-layers \
   scan-sim xprop
 
 signoff:

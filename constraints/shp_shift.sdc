@@ -15,10 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable
-# Hold scan_en high, because this mode times the shift paths alone.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -61,9 +57,28 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -max 4500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
+# Scan enable
+# scan_en is left free in this mode, so that its budget times the paths from
+# it to the SE pin of every scan flip-flop and to the test enable of every
+# clock gate, and the functional paths are timed at the shift period as well.
+# It reaches both clocks' registers, so it has the budget on each.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$pixel_clock -max 4500 $scan_enable
+set_input_delay {*}$pixel_clock -min 0 $scan_enable
+set_input_delay {*}$ring_clock -max 4500 -add_delay $scan_enable
+set_input_delay {*}$ring_clock -min 0 -add_delay $scan_enable
+
+# Drop scan_en's clk budget at the ring_clk registers, because they take
+# scan_en against its ring_clk budget, and the crossing bound below would hold
+# the 4.5 ns budget to 1 ns
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+
+# Drop scan_en's ring_clk budget at the clk registers for the same reason
+set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+
 # Scan chains
 # Chains 0 to 6 shift on clk and chain 7 on ring_clk.
-set pixel_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set pixel_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$pixel_clock -max 4500 $pixel_scan_inputs
 set_input_delay {*}$pixel_clock -min 0 $pixel_scan_inputs
 set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

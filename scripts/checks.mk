@@ -9,7 +9,7 @@ SCAN_CHAINS ?= $(BUILD_DIR)/cts/chains.txt
 VT_SHARE_DB ?= $(BUILD_DIR)/final/shp.odb
 ROUTED_DB ?= $(BUILD_DIR)/final/shp.odb
 
-.PHONY: scan-sim vt-share check-layers xprop
+.PHONY: scan-sim vt-share check-layers scan-enable-paths xprop
 
 # Scan shift through every chain
 scan-sim: $(SCAN_DB)
@@ -27,6 +27,21 @@ check-layers: $(ROUTED_DB)
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$(ROUTED_DB) $(OPENROAD) -threads 2 -log $(CHECKS_DIR)/check_routing_layers.log \
 	  scripts/check_routing_layers.tcl 2>&1 | $(PROGRESS)
+
+# Shift-mode timing of scan_en at every corner
+# It reads the sign-off extraction of each corner, so it follows signoff-run.
+SCAN_ENABLE_DB ?= $(BUILD_DIR)/final/shp.odb
+SCAN_ENABLE_SPEF_DIR ?= $(BUILD_DIR)/signoff/shp/parasitics
+SCAN_ENABLE_SDC ?= constraints/shp_shift.sdc
+
+scan-enable-paths: $(SCAN_ENABLE_DB)
+	@mkdir -p $(CHECKS_DIR)
+	for corner in SS TT FF; do \
+	  SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) \
+	    SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF_DIR)/$$corner.spef SCAN_ENABLE_OUT=$(CHECKS_DIR)/scan_enable_$$corner.txt \
+	    $(OPENROAD) -threads 2 -log $(CHECKS_DIR)/scan_enable_$$corner.log scripts/scan_enable_paths.tcl 2>&1 \
+	    | $(PROGRESS) || exit 1; \
+	done
 
 # Four-state reset simulation
 xprop:

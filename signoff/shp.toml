@@ -51,9 +51,13 @@ modes = ["func"]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.500]
 
 # Scan
