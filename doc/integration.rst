@@ -247,7 +247,7 @@ Resets
 
 At power-up, assert both resets together and release ``rst_n`` no earlier than ``ring_rst_n``. Until the ring domain has seen a clock edge in reset, its update request holds a random value, and a pixel domain released earlier can take it as an update of undefined staging registers. After power-up you may apply either reset alone at any time, and the other domain keeps running.
 
-After a pixel reset the block discards frames until a frame takes an update. If an update was pending during the reset, the first frame after it takes the update. Otherwise you must request an update, even if the staging registers are unchanged. After a ring reset the staging registers keep their values, but an update that had not been taken is lost. In both cases STATUS shows where the block stands.
+After a pixel reset the block discards frames until a frame takes an update. If an update was pending during the reset, the first frame after it takes the update. Otherwise you must request an update, even if the staging registers are unchanged. After a ring reset the staging registers keep their values, but an update that had not been taken is lost. STATUS shows a pixel reset two or three ``ring_clk`` edges after it. After a ring reset it cannot show whether a pending update was taken, so write CTRL again.
 
 Update procedure
 ----------------
@@ -256,7 +256,7 @@ Configure a block as follows. The same steps apply to each block, with HOP set t
 
 #. Write every staging register: LINE_WIDTH, FRAME_HEIGHT, ALONG0 to ALONG2, ACROSS0 to ACROSS2, CORING, OVERSHOOT, SHIFT and the 32 gain entries. The staging registers are undefined after power-up, so write all of them before the first update. Each write must return RESULT 0. RESULT 3 means that an earlier update is still pending, so wait for STATUS bit 8 to clear and write again.
 #. Write 1 to CTRL. This returns RESULT 0 and raises the update request.
-#. Read STATUS until bit 8 (PENDING) is clear. Bit 9 (CONFIGURED) set then means that the update has been taken. If bit 9 is clear, a pixel reset has cut the update short, so write CTRL again.
+#. Read STATUS until bit 8 (PENDING) is clear. Bit 9 (CONFIGURED) set then means that the update has been taken. Bit 9 shows a pixel reset two or three ``ring_clk`` edges after it, so a reset in the last three ``ring_clk`` cycles before that read shows only in later reads. If bit 9 is clear, a pixel reset has cut the update short, so write CTRL again.
 
 The update is taken at the start of a frame, so the stream must keep running. The first frame to start after the request has crossed to the pixel domain takes it. The frame before it finishes with the old values, including its last two rows, and the new frame uses the new values throughout. Bit 8 clears shortly after the new values have reached the output stage, right behind the previous frame's last output beat.
 

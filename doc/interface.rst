@@ -148,7 +148,7 @@ Each reset is asserted asynchronously and released through a two-flip-flop synch
 
 A pixel reset clears the stream control, the line buffer control, the pipeline, the copy in flight, the acknowledge, the configured flag and the error bits. Output beats still in the pipeline are lost. The ring domain and the staging registers are not affected.
 
-A ring reset clears the ring node with any words in it, the update request and the pending state. A word that is in the node's input register when the reset is asserted is dropped without effect. A word that has already been acted on keeps its effect, but its response is lost. The staging registers and the pixel domain are not affected.
+A ring reset clears the ring node with any words in it, the update request and the pending state. A word that is in the node's input register when the reset is asserted is dropped without effect. A word that has already been acted on keeps its effect, and its response stays on ``ring_out_*`` until the first edge after ``ring_rst_n`` is asserted. The staging registers and the pixel domain are not affected.
 
 Resets during an update
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,7 +179,7 @@ STATUS read while a pixel-domain bit sets            The read returns the old or
 Stream error at the TUSER beat that takes an update  The error bit is set, because the set wins over the clear.
 CTRL write and a TUSER beat in nearby cycles         The beat takes the update if it is sampled at the third ``clk`` edge after the request edge or later. Otherwise the next frame takes it.
 TUSER during the previous frame's replica lines      The beat starts the next frame. The replica lines continue with the previous frame's width while the new frame's rows 0 and 1 are written, and the previous frame's output ends before the new frame's first output beat.
-TUSER of a narrower frame before the minimum gap     The new frame is discarded in full and EARLY_FRAME is set. The previous frame's output completes. The integration notes give the gap (section Narrower frames).
+TUSER of a narrower frame before the minimum gap     The new frame takes the pending update, is discarded in full and EARLY_FRAME is set. The previous frame's output completes. The integration notes give the gap (section Narrower frames).
 Frame taking an update during replica lines          The replica lines keep the old width, and the previous frame keeps the old values to its last output pixel. The new frame uses the new values throughout.
 Read and write on one SRAM macro in one cycle        Not visible at the ports. The line buffer holds the write in a holding register and performs it in the first cycle without a read on that macro, so no macro is accessed twice in a cycle.
 Pixel reset and ring reset together                  Both domains reset as described in Resets. After power-up the release order is free.

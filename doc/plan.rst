@@ -68,7 +68,7 @@ STATUS bit    condition
 4             a narrower frame that starts too early (see the frame gap above)
 ============  ========================================================================
 
-On an error the block sets the STATUS bit, delivers no more output beats of the broken frame (beats of it already in the pipeline are dropped at the output), and discards input until the next TUSER beat, which starts the next frame as usual. An early TUSER is itself that next TUSER. A frame that is too early (bit 4) is discarded in full. An extra line breaks no frame: the frame before it is complete, and its replica lines and output continue.
+On an error the block sets the STATUS bit, delivers no output beat of the broken frame after the one due in the cycle after the error beat (later beats already in the pipeline are dropped at the output), and discards input until the next TUSER beat, which starts the next frame as usual. An early TUSER is itself that next TUSER. A frame that is too early (bit 4) is discarded in full. An extra line breaks no frame: the frame before it is complete, and its replica lines and output continue.
 
 Beats are discarded without an error before the first TUSER after a pixel reset, and whole frames are discarded without an error while the block is not configured (see the update below). A frame broken in its rows does not disturb output rows of the previous frame that are still being completed by replica lines.
 
@@ -228,7 +228,7 @@ Resets
 
 ``rst_n`` resets the pixel domain and ``ring_rst_n`` the ring domain. Both are active low, asserted asynchronously and released through a ``shp_reset_sync`` in their own domain (two flip-flops), and the logic behind them uses synchronous reset. The minimum length of each is 4 cycles of its own clock with that clock running. That covers the reset synchronizer and the two-stage synchronizers of the other domain's levels, which are not reset and have settled by the end of a reset of that length.
 
-A pixel reset clears the stream control, the line buffer control, the pipeline valid bits, busy, the acknowledge, the configured flag and the error bits. It leaves the ring domain alone. A pending update is taken again by the first frame after the reset if the ring has not yet seen the acknowledge, and otherwise the block stays unconfigured, discarding frames, until software requests another update. STATUS shows which.
+A pixel reset clears the stream control, the line buffer control, the pipeline valid bits, busy, the acknowledge, the configured flag and the error bits. It leaves the ring domain alone. A pending update is taken again by the first frame after the reset if the ring has not yet seen the acknowledge, and otherwise the block stays unconfigured, discarding frames, until software requests another update. STATUS shows which from two or three ``ring_clk`` edges after the reset.
 
 A ring reset clears the ring node, including words in flight, and the update request. It leaves the staging registers and the pixel domain alone. An update that the pixel domain has already taken completes, and its busy level keeps further staging writes refused until it has. An update not yet taken may be taken in the few cycles that the request needs to cross. Either way the shadows copy staging registers that cannot change during the copy, so a frame is processed with the old or the new configuration, never a mixture.
 
