@@ -68,14 +68,6 @@ set_input_delay {*}$pixel_clock -min 0 $scan_enable
 set_input_delay {*}$ring_clock -max 4500 -add_delay $scan_enable
 set_input_delay {*}$ring_clock -min 0 -add_delay $scan_enable
 
-# Drop scan_en's clk budget at the ring_clk registers, because they take
-# scan_en against its ring_clk budget, and the crossing bound below would hold
-# the 4.5 ns budget to 1 ns
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
-
-# Drop scan_en's ring_clk budget at the clk registers for the same reason
-set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
-
 # Scan chains
 # Chains 0 to 6 shift on clk and chain 7 on ring_clk.
 set pixel_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -99,12 +91,17 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Clock domain crossings
-# Bound clk to ring_clk paths to 1 ns, since each ends in a
-# synchronizer or in data held under a synchronized enable
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Bound clk to ring_clk paths from the clk registers to 1 ns, since each ends
+# in a synchronizer or in data held under a synchronized enable. The bound
+# starts at the registers, because scan_en also reaches the ring_clk registers
+# with its clk budget, which the 1 ns bound would cut to 1 ns; that path is
+# timed at the 10 ns period instead, and scan_en's ring_clk budget times the
+# same pins in full.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
 
-# Bound ring_clk to clk paths to 1 ns for the same reason
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Bound ring_clk to clk paths from the ring_clk registers to 1 ns for the same
+# reasons, with scan_en's ring_clk budget at the clk registers
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 
 # Drop hold from clk to ring_clk, because the clocks are unrelated
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
