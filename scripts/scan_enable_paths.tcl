@@ -17,7 +17,13 @@ proc fail {text} {
   exit 1
 }
 
-foreach file [list $database $spef $sdc] {
+# SCAN_ENABLE_SPEF=estimate estimates the wires from placement instead, for
+# a database that is not routed yet.
+set files [list $database $sdc]
+if {$spef ne "estimate"} {
+  lappend files $spef
+}
+foreach file $files {
   if {![file exists $file] || [file size $file] == 0} {
     fail "$file is missing or empty"
   }
@@ -26,7 +32,12 @@ puts "scan_enable_paths: $database at $corner with $spef and $sdc"
 read_corner_libraries [list $corner]
 read_db $database
 set ::clock_tree_built 1
-read_spef $spef
+if {$spef eq "estimate"} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 read_sdc $sdc
 
 # Every SE pin of the block, by kind of cell
