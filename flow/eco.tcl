@@ -21,6 +21,17 @@ write_spef $build_dir/eco/$design_name.spef
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/eco/$design_name.spef
 }
+
+# Hold from scan_en
+# The functional constraints hold scan_en low, and the shift mode times it
+# from a minimum delay of 0 against each clock's mean arrival. Released here
+# with that minimum delay alone, its paths to the scan flip-flops' SE pins and
+# the clock gates' test enables join the hold repair below, with no setup
+# check. On the tree stage's estimate of run 22, 9 of them were below 0 ps at
+# FF, the worst -19.4 ps at a ring_clk register clocked 33 ps after the mean.
+unset_case_analysis [get_ports $scan_enable_port]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $scan_enable_port]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports $scan_enable_port]
 report_timing_summary "routed"
 
 # Count what is left to fix
