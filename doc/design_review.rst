@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, S1 to S4 from a second review of the plan, C1 to C4 from a reading of the layout flow and its run records after run 12, C5 and C6 from runs 15 and 16, and P1 to P5 from a reading of release 1.0.
+The plan was reviewed against the requirements alone. Each finding below came with a concrete failing case. The specification includes every fix, and the last column names the testbench run (``+test=NAME``) or flow run that covers it. Findings R1 to R13 are from the review of the architecture, S1 to S4 from a second review of the plan, C1 to C4 from a reading of the layout flow and its run records after run 12, C5 and C6 from runs 15 and 16, P1 to P5 from a reading of release 1.0, and C7 from a reading of release 1.1's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -152,4 +152,8 @@ The plan was reviewed against the requirements alone. Each finding below came wi
      - minor
      - The README and the routing record say that every stage up to global routing repeated exactly, while detailed routing did not, with both runs' figures, and take the ``record`` check's 2% as the measure of repeatability from detailed routing on.
      - run 18 (``runs/routing.rst``, ``runs/signoff.rst``)
-
+   * - C7
+     - The shift constraints held ``scan_en`` at 1 by case analysis, so its 4.5 ns input budget bounded no path: nothing timed ``scan_en`` to the SE pins of the scan flip-flops or to the test enables of the clock gates, in the source constraints or in the hand-off SDC.
+     - serious
+     - ``scan_en`` is free in the shift mode, with its budget against each clock. The shift mode's crossing bounds start at the registers, so that they do not cut that budget where ``scan_en`` reaches the other clock's registers. The ECO stage repairs hold on the ``scan_en`` paths, which the functional constraints hold constant. ``scripts/scan_enable_paths.tcl`` reports the worst path to an SE pin and to a test enable at each corner.
+     - runs 22 and 23 (``runs/signoff.rst``, eleventh pass)

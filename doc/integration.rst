@@ -1,7 +1,7 @@
 Joaquinite-SHP integration notes
 ================================
 
-The ISP carries three Joaquinite-SHP blocks, one for each camera pipe. Each block has its own pixel stream on ``clk``, from the denoise stage on its west edge to the tone-mapping stage on its east edge. The three blocks share ``ring_clk``, ``ring_rst_n`` and one register ring, through which software configures each of them. The ports and registers are described in the Joaquinite-SHP interface description. The layout figures on this page come from run 21 (release 1.1), from its final database and the hand-off views written from it.
+The ISP carries three Joaquinite-SHP blocks, one for each camera pipe. Each block has its own pixel stream on ``clk``, from the denoise stage on its west edge to the tone-mapping stage on its east edge. The three blocks share ``ring_clk``, ``ring_rst_n`` and one register ring, through which software configures each of them. The ports and registers are described in the Joaquinite-SHP interface description. The layout figures on this page come from run 23 (commit da10e6d, after release 1.1), from its final database and the hand-off views written from it, except where a figure names another run.
 
 Outline and pins
 ----------------
@@ -75,10 +75,10 @@ VDD    M9      12            1.6         9.96 to 11.56             229.96 to 231
 Current
 ~~~~~~~
 
-The sign-off run of run 21 gave 65.6 mW for the block over the testbench's sustained workload, at the slow corner (SS, 0.63 V), with parasitics. The current at that voltage follows from it.
+The sign-off run of run 23 gave 65.6 mW for the block over the testbench's sustained workload, at the slow corner (SS, 0.63 V), with parasitics. The current at that voltage follows from it.
 
 ===============================  ========  ===================
-Share (run 21, SS)               Power     Current at 0.63 V
+Share (run 23, SS)               Power     Current at 0.63 V
 ===============================  ========  ===================
 Rest of the block                27.0 mW   43 mA
 SRAMs, estimate                  38.6 mW   61 mA
@@ -90,30 +90,30 @@ The SRAM share is an estimate, because the fakeram_256x128 macro has a typical-o
 Static drop
 ~~~~~~~~~~~
 
-Sign-off feeds each net at its M9 pins and loads the grid with the workload's power at the slow corner plus 2 mW for each SRAM. In run 21 the worst static drop inside the block was 1.09% of the supply on ``VDD`` (6.8 mV) and 0.93% on ``VSS`` (5.9 mV). The specification allows 3% on each rail (18.9 mV at 0.63 V), and the drop in the chip grid adds to the block's. If the chip holds each rail to the same 3%, its grid up to the block's M9 pins may drop at most 1.91% (12.0 mV) on ``VDD`` and 2.07% (13.0 mV) on ``VSS``.
+Sign-off feeds each net at its M9 pins and loads the grid with the workload's power at the slow corner plus 2 mW for each SRAM. In run 23 the worst static drop inside the block was 1.09% of the supply on ``VDD`` (6.9 mV) and 0.93% on ``VSS`` (5.8 mV). The specification allows 3% on each rail (18.9 mV at 0.63 V), and the drop in the chip grid adds to the block's. If the chip holds each rail to the same 3%, its grid up to the block's M9 pins may drop at most 1.91% (12.0 mV) on ``VDD`` and 2.07% (13.1 mV) on ``VSS``.
 
 Clock
 -----
 
 ``clk`` runs at 1.0 GHz and enters at its pin in the southwest corner (northwest in MX), where a BUFx16f root buffer stands beside the pin. ``ring_clk`` runs at 100 MHz, enters on the north edge and has a root buffer at its pin and a tree of its own. It is unrelated to ``clk``. Every crossing between the two is synchronized inside the block, so you need no phase relation between them. In scan shift both clocks run at 10 ns with ``scan_en`` high. In functional operation hold ``scan_en`` low.
 
-The clock report reads the clock tree of the final database at the slow corner, with extracted parasitics and the 5% late derate. In run 21 it gave:
+The clock report reads the clock tree of the final database at the slow corner, with extracted parasitics and the 5% late derate. In run 23 it gave:
 
 ============  ======  ======================  ==============  ==============
 Clock         Period  Insertion, latest sink  Flip-flop skew  Limits
 ============  ======  ======================  ==============  ==============
-``clk``       1 ns    307.1 ps                53.6 ps         350 ps, 80 ps
-``ring_clk``  10 ns   215.8 ps                28.7 ps         350 ps, 80 ps
+``clk``       1 ns    306.9 ps                53.4 ps         350 ps, 80 ps
+``ring_clk``  10 ns   214.7 ps                28.3 ps         350 ps, 80 ps
 ============  ======  ======================  ==============  ==============
 
-The Liberty models carry an early and a late clock insertion from each clock pin, their minimum and maximum clock tree paths. These are a different measure from the clock report, which reads every sink with the late derate. From run 21's final database:
+The Liberty models carry an early and a late clock insertion from each clock pin, their minimum and maximum clock tree paths. These are a different measure from the clock report, which reads every sink with the late derate. From run 23's final database:
 
 ======  =====================  ==========================
 Corner  ``clk``, early / late  ``ring_clk``, early / late
 ======  =====================  ==========================
-SS      195.8 / 278.0 ps       156.6 / 191.1 ps
-TT      161.0 / 227.4 ps       124.4 / 155.2 ps
-FF      142.2 / 201.5 ps       108.0 / 137.3 ps
+SS      196.3 / 277.7 ps       155.4 / 190.0 ps
+TT      161.5 / 227.2 ps       123.1 / 154.2 ps
+FF      142.2 / 201.4 ps       106.4 / 136.4 ps
 ======  =====================  ==========================
 
 Balancing against the neighbouring stages
@@ -162,9 +162,9 @@ Every budget is counted from the clock edge at the block's registers, taken as t
      - 4.5 ns input and output delay
      - 4.5 ns input and output delay
    * - ``scan_en``
-     - ``clk``
+     - ``clk`` and ``ring_clk``
      - held low
-     - held high, 4.5 ns input delay
+     - 4.5 ns input delay on each clock, timed to the SE pin of every scan flip-flop and the test enable of every clock gate of that clock
    * - ``rst_n``, ``ring_rst_n``
      - none
      - at most 1 ns to the reset synchronizer, no hold check
@@ -172,35 +172,38 @@ Every budget is counted from the clock edge at the block's registers, taken as t
 
 The scan ports of chains 0 to 6 keep the stream's budgets in functional mode, because the scan input checks of the flip-flops do not depend on ``scan_en``.
 
+In scan shift, ``scan_en`` has its budget against both clocks, and each register takes it against its own clock. The path from its budget on one clock to the other clock's registers is timed at the 10 ns period, since the 1 ns bounds on the crossings start at the registers. In run 23 the worst ``scan_en`` path had +46.8 ps of hold at FF to an SE pin and +111.5 ps to a clock gate's test enable, and more than 3.2 ns of setup at every corner. The ``scan_en`` tree reaches its last SE pin 2.09 ns after the pin at SS, so the clock edge after a change of ``scan_en`` must come at least that long, plus the setup time, after the change reaches the pin.
+
 The block asks this of its neighbours:
 
 * The denoise stage presents ``s_*`` no later than 400 ps after the clock edge at the block's registers, and changes them no earlier than that edge.
 * The tone-mapping stage needs no more than 500 ps for the wire from ``m_*`` and the setup of its registers. The block holds ``m_*`` until the edge at its registers and no longer, so any hold requirement beyond that must be met by the tone-mapping stage.
+* The tester presents ``scan_en`` no later than 4.5 ns after the edge of either clock at the block's registers and changes it no earlier than that edge, and holds it low in functional operation.
 * The ring master and the neighbouring blocks present ``ring_in_*`` no later than 4.5 ns after the ``ring_clk`` edge at the block's registers, and need no more than 4.5 ns from ``ring_out_*`` to their own registers.
 
 Port timing of the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models give each arc from the rising edge at the block's clock pin, so every arc includes the block's insertion delay. Setup and hold are the worst of a group's inputs, and clock-to-output the worst of its outputs at 10 fF. The margin at the pin is the period less the budget and the arc as read. The margin at the registers follows the SDC's count from the register clock, with the model's early insertion added to the setup and its late insertion taken off the clock-to-output. The figures are from the models of run 21's final database, in ps (``build/views/port_timing.txt``).
+The models give each arc from the rising edge at the block's clock pin, so every arc includes the block's insertion delay. Setup and hold are the worst of a group's inputs, and clock-to-output the worst of its outputs at 10 fF. The margin at the pin is the period less the budget and the arc as read. The margin at the registers follows the SDC's count from the register clock, with the model's early insertion added to the setup and its late insertion taken off the clock-to-output. The figures are from the models of run 23's final database, in ps (``build/views/port_timing.txt``).
 
 ======  ==============  =======  ======  ================  =============  ===================
 Corner  Ports           Setup    Hold    Clock to output   Margin at pin  Margin at registers
 ======  ==============  =======  ======  ================  =============  ===================
-SS      ``s_*``         -54.7    144.4                     654.7          459.0
-SS      ``m_*``                          570.4             -70.4          207.6
-SS      ``ring_in_*``   62.3     63.0                      5,437.7        5,281.1
-SS      ``ring_out_*``                   392.3             5,107.7        5,298.7
-TT      ``s_*``         -64.8    120.9                     664.8          503.8
-TT      ``m_*``                          410.1             89.9           317.3
-TT      ``ring_in_*``   28.3     60.7                      5,471.7        5,347.3
-TT      ``ring_out_*``                   277.6             5,222.4        5,377.6
-FF      ``s_*``         -70.0    116.8                     670.0          527.9
-FF      ``m_*``                          323.4             176.6          378.1
-FF      ``ring_in_*``   11.6     61.4                      5,488.4        5,380.4
-FF      ``ring_out_*``                   216.7             5,283.3        5,420.6
+SS      ``s_*``         -54.9    144.4                     654.9          458.7
+SS      ``m_*``                          571.3             -71.3          206.4
+SS      ``ring_in_*``   64.6     60.3                      5,435.4        5,280.1
+SS      ``ring_out_*``                   388.0             5,112.0        5,302.0
+TT      ``s_*``         -64.9    121.0                     664.9          503.4
+TT      ``m_*``                          410.9             89.1           316.3
+TT      ``ring_in_*``   30.0     58.8                      5,470.0        5,346.9
+TT      ``ring_out_*``                   274.7             5,225.3        5,379.6
+FF      ``s_*``         -70.1    116.9                     670.1          527.9
+FF      ``m_*``                          324.1             175.9          377.2
+FF      ``ring_in_*``   12.9     59.8                      5,487.1        5,380.7
+FF      ``ring_out_*``                   214.3             5,285.7        5,422.1
 ======  ==============  =======  ======  ================  =============  ===================
 
-Note the ``m_*`` row at SS. Measured from the pin, the clock-to-output of 570.4 ps leaves 429.6 ps of the period, less than the 500 ps budget. Measured from the registers, as the budget is, the block uses 292.4 ps and the budget fits with 207.6 ps to spare. A chip that clocks the tone-mapping registers as described under Clock sees the second figure.
+Note the ``m_*`` row at SS. Measured from the pin, the clock-to-output of 571.3 ps leaves 428.7 ps of the period, less than the 500 ps budget. Measured from the registers, as the budget is, the block uses 293.6 ps and the budget fits with 206.4 ps to spare. A chip that clocks the tone-mapping registers as described under Clock sees the second figure.
 
 The models are written without the input driving cell, because the tool would otherwise add it to every arc through the clock pin.
 
@@ -275,7 +278,7 @@ For a stream without idle cycles, every output pair therefore leaves 2B + 1 + L 
 Scan
 ----
 
-Every flip-flop except those of the two reset synchronizers is a scan flip-flop, and no chain crosses clocks. The chain lengths are those of run 21's final netlist, through which the scan shift simulation shifted every chain.
+Every flip-flop except those of the two reset synchronizers is a scan flip-flop, and no chain crosses clocks. The chain lengths are those of run 23's final netlist, through which the scan shift simulation shifted every chain.
 
 =====  ============  ==========  ================  =================
 Chain  Clock         Flip-flops  Input             Output
@@ -297,7 +300,7 @@ The chains are not linked across blocks. The chip's test controller must drive t
 Known limitations
 -----------------
 
-* The fakeram_256x128 macro has a typical-only Liberty view, so every figure that rests on it is an estimate. This covers the SRAM share of the power (38.6 mW of 65.6 mW in run 21) and the SRAM timing at SS and FF, which is taken from the typical view with a wider derate: 0.90 early and 1.10 late on the SRAM's cell delays, with its setup and hold checks raised by 10% (its 50 ps hold counts as 55 ps).
+* The fakeram_256x128 macro has a typical-only Liberty view, so every figure that rests on it is an estimate. This covers the SRAM share of the power (38.6 mW of 65.6 mW in run 23) and the SRAM timing at SS and FF, which is taken from the typical view with a wider derate: 0.90 early and 1.10 late on the SRAM's cell delays, with its setup and hold checks raised by 10% (its 50 ps hold counts as 55 ps).
 * The sign-off comparison of run 21's final netlist with the RTL proves 5,854 of 5,862 registers. The other 8 rest on 64 random runs of 20,000 cycles rather than a proof.
 * Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, an extra load of a slot-0 unpack register, an end-of-line test on an empty queued entry, and repeated pushes of a row's line. All four rest on reasoning and on random runs against the model, not on a proof.
 * The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, because the long reset clears it anyway.

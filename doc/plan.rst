@@ -221,7 +221,7 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-``clk`` (1.0 GHz) clocks the whole pixel domain and the SRAMs. ``ring_clk`` (100 MHz) clocks the ring node, the staging registers and the ring side of the handshake. The two are unrelated. The crossings are the update request (ring to pixel), busy, acknowledge, configured and the five error bits (pixel to ring), each through a two-stage ``shp_sync``, and the staging registers, which are read by the pixel domain only while the synchronized request holds them stable. In scan shift mode both clocks run at 10 ns with ``scan_en`` high.
+``clk`` (1.0 GHz) clocks the whole pixel domain and the SRAMs. ``ring_clk`` (100 MHz) clocks the ring node, the staging registers and the ring side of the handshake. The two are unrelated. The crossings are the update request (ring to pixel), busy, acknowledge, configured and the five error bits (pixel to ring), each through a two-stage ``shp_sync``, and the staging registers, which are read by the pixel domain only while the synchronized request holds them stable. In scan shift mode both clocks run at 10 ns with ``scan_en`` high. The shift constraints time ``scan_en`` from its 4.5 ns budget against each clock to the SE pins and clock-gate test enables of that clock's registers, at every corner, and the 1 ns bounds on the crossings start at the registers, so that they do not cut the budget of ``scan_en`` where it reaches the other clock's registers.
 
 Resets
 ~~~~~~
@@ -332,6 +332,6 @@ The stream inputs are on the west edge below y = 50 um, under the SRAM row, beca
 
 The ``clk`` root is a BUFx16f buffer at the pin in the southwest corner, and the tree builder's upper levels form the trunk from there to the datapath strip and the channels. The tree builder adds no dummy loads, because a leaf net with one would escape the balancing and splitting below. Every clk net has a rule of minimum width at double spacing on M4 to M7, not a double width, because 0.064 um is not in the width table of M6 and M7. The rule keeps signal wires off the clock wires, whose extracted capacitance otherwise changes by up to 40% between two detailed routes of the same tree. The ring_clk nets keep the default spacing, since their 32 gated gain trees meet at the ring node and ring_clk runs at 100 MHz. Clock nets are routed on M4 to M7 only, since M2 and M3 have 1.9 to 2.4 times M5's resistance and the run 11 trunk ran 66 um on M2. Each stage clock gate that clocks more than 128 flip-flops is split by x into copies of at most 128, each placed at the centre of its flip-flops, so that no gated branch runs back across the strip. Every tree net whose loads are registers alone is split among copies of its buffer when it spans more than 27 um, or halved by x when a sink's slew exceeds 40 ps at SS on the estimate, so that the ECO stage, whose limits are 30 um and 55 ps on extracted parasitics, splits none. A leaf buffer that stands more than 10 um from the centre of its registers is moved to that centre, because the tree builder puts the leaf buffers of a gated tree at the nodes of its own pattern, up to 57 um from their registers, where the routed leaf wire reached 71 ps of slew. Each clock gate's registers and each ungated leaf's registers are then moved as a group, through a buffer of their own on another ungated tree net, until every group lies between 250 and 305 ps at the stage's estimate, which leaves 45 ps under the insertion limit and 25 ps under the skew limit. The estimate uses M5's resistance and 0.117 fF/um, the capacitance at which it matches the extraction of routed clk nets at double spacing on average. Once the tree is built, the scan chains are ordered again by tree leaf, so that most shift paths launch and capture on one leaf buffer. Every SRAM clock pin (25 fF) has its own buffer beside it, fed from the ungated tree net that clocks the SRAM about 40 ps ahead of the mean arrival at the registers that drive its inputs, to ease their 50 ps input hold. ``ring_clk`` has its root buffer at its north pin and a tree of its own.
 
-Hold is repaired to a margin above the constraints' 10 ps of hold uncertainty, in three stages. The tree and global-route stages time the clock on the estimate, so their margin covers how far the routed clock moves hold slack against it. Over the hold paths with less than 40 ps of slack at FF, the routed tree of the trial run 19a took no more than 7.1 ps of it on 99% of the paths and 14.3 ps at worst (release 1.0: 15.8 and 31.4 ps), so the margin is 8 ps, and the repairs on routed parasitics take the rest. Release 1.1's layout (run 21) bore this out: its final database moved 99% of those paths by at most 5.2 ps against the tree stage's estimate. The ECO stage repairs on the extraction of the routed database and then routes every net again. In run 17 that reroute cost the paths that the stage did not repair at most 7.4 ps of hold slack, so its margin is 8 ps too. About 1,500 scan shift paths launch and capture on one leaf buffer with 13.5 ps of slack at FF (28.7 ps of clock-to-output against 4.9 ps of hold time and the uncertainty), over both margins, so they take no hold cell.
+Hold is repaired to a margin above the constraints' 10 ps of hold uncertainty, in three stages. The tree and global-route stages time the clock on the estimate, so their margin covers how far the routed clock moves hold slack against it. Over the hold paths with less than 40 ps of slack at FF, the routed tree of the trial run 19a took no more than 7.1 ps of it on 99% of the paths and 14.3 ps at worst (release 1.0: 15.8 and 31.4 ps), so the margin is 8 ps, and the repairs on routed parasitics take the rest. Release 1.1's layout (run 21) bore this out: its final database moved 99% of those paths by at most 5.2 ps against the tree stage's estimate. The ECO stage repairs on the extraction of the routed database and then routes every net again. It also repairs the hold paths from ``scan_en``, which the functional constraints hold low: it releases ``scan_en`` with the shift mode's minimum delay of 0 against each clock's mean arrival and no maximum, so that those paths join its hold repair with no setup check. In run 17 that reroute cost the paths that the stage did not repair at most 7.4 ps of hold slack, so its margin is 8 ps too. About 1,500 scan shift paths launch and capture on one leaf buffer with 13.5 ps of slack at FF (28.7 ps of clock-to-output against 4.9 ps of hold time and the uncertainty), over both margins, so they take no hold cell.
 
 Insertion delay is at most 350 ps over every sink, and skew at most 80 ps over each clock's flip-flops. Both are read at the slow corner with the 5% late derate on every arrival, so they are the figures that timing uses. Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6 and over the SRAMs, and a mesh on M8 and M9 with the supply pins on M9, sized for 3% static drop at the slow corner with 2 mW for each SRAM.

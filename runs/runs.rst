@@ -74,6 +74,14 @@ Run  Stage reached             Commit   Setup WNS  Setup TNS  Hold WNS  Overflow
 21   global route              07871a8  -4.8 ps    -34.9 ps   +7.8 ps   0         n/a  n/a        378 repair cells
 21   detailed route            07871a8  -24.6 ps   -148.9 ps  +1.7 ps   0         0    n/a        ``signoff.rst``
 21   ECO, threshold swap       07871a8  +10.3 ps   0          +6.4 ps   0         0    7,140 um2  ``signoff.rst``, release 1.1, SIGNOFF PASS
+22   clock tree                1dc28b1  -0.7 ps    -1.6 ps    +8.0 ps   n/a       n/a  n/a        as run 21
+22   global route              1dc28b1  -4.8 ps    -34.9 ps   +7.8 ps   0         n/a  n/a        as run 21
+22   detailed route            1dc28b1  -12.4 ps   -63.7 ps   +0.9 ps   0         0    n/a        ``signoff.rst``
+22   ECO, threshold swap       7f7cafe  +10.1 ps   0          +7.2 ps   0         0    7,140 um2  ``signoff.rst``, record failed
+23   clock tree                da10e6d  -0.7 ps    -1.6 ps    +8.0 ps   n/a       n/a  n/a        as run 21
+23   global route              da10e6d  -4.8 ps    -34.9 ps   +7.8 ps   0         n/a  n/a        as run 21
+23   detailed route            da10e6d  -12.4 ps   -63.7 ps   +0.9 ps   0         0    n/a        as run 22
+23   ECO, threshold swap       da10e6d  +10.1 ps   0          +7.2 ps   0         0    7,140 um2  ``signoff.rst``, SIGNOFF PASS
 ===  ========================  =======  =========  =========  ========  ========  ===  =========  ===========================================
 
 Run 9 is the pass from the clock tree of 491d661 on, routed again after the fix of 3ba8eaa. Run 4 ran on the clock-tree script of 37841b1 with the clock gates moved to their registers, a change committed in 7299c99. The clock-tree experiments between runs 5 and 8 ran the clock-tree stage alone on a copy of the placed database and are listed in ``clock_tree.rst``.
@@ -103,3 +111,8 @@ Runs 21a and 21b are trials for the two clock targets that run 20 missed, each i
 After run 21 had ended, trial 21b's global-route database was routed in detail to measure its clock error, and run 21c ran the tree stage of 07871a8 on run 21's placed database with a reach of 150 um for the SRAM taps (``clock_tree.rst``). Neither change is in the flow.
 
 Run 21 is release 1.1: ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at 07871a8, from 23:03 to 00:48 (1 h 45 min), with no edit to the flow while it ran. Its tree stage moved 35 leaf buffers to their registers and gave clk 304.3 ps and 49.9 ps (run 21a: 302.7 and 48.3 ps on the same placement; the stage's code differs from the trial's only by one legalization before the leaf splits, which the trial's disabled branch step ran). The ECO stage split no clock net. Its ``signoff run`` ended ``SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, ``record`` included against run 20's record, and every project script passed (``signoff.rst``).
+
+Run 22 ran ``SHP_THREADS=14 make signoff`` in an empty build folder, started at 1dc28b1, from 09:17 to 10:48 (1 h 31 min). Three commits were made while its tree and routing stages ran, each before the first step that reads its file: 6fc0b51 changed the shift constraints, which only sign-off, the views and the ``scan_en`` report read, 8369d97 that report's script, and 7f7cafe the ECO stage's script. Run 22 is therefore no one-piece run of a single commit, but every stage ran on the files of 7f7cafe, whose stamps of the earlier stages equal those of 1dc28b1. Up to global routing it gave exactly the figures of run 21. Its ``signoff run`` failed ``record`` alone, on the coverage of the exceptions that the new shift constraints change, and da10e6d records its figures (``signoff.rst``).
+
+Run 23 ran ``SHP_THREADS=14 make signoff`` in one piece in an empty build folder at da10e6d, from 10:56 to 12:36 (1 h 40 min), with no edit to the flow, scripts, constraints or sign-off files while it ran. It repeated run 22 exactly, detailed routing and the ECO stage included, on the same machine at the same thread count. Its ``signoff run`` ended ``SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, ``record`` included against run 22's record, and every project script passed (``signoff.rst``).
+

@@ -2,13 +2,15 @@
 
 Joaquinite-SHP is a direction-adaptive luma sharpener for one camera pipe of an ISP. It takes two 10-bit pixels a cycle on an AXI4-Stream subset, keeps four lines in eight 256x128 SRAMs, finds the edge direction among eight orientations in each 5x5 window, filters along and across the edge, and adds the gained, cored and clamped detail back. Its configuration registers sit on a daisy-chained ring on a clock of their own and take effect at start of frame. The block is hardened on ASAP7 at 1.0 GHz as one flat macro.
 
-<img src="runs/route.png" width="480" alt="Final layout of run 21, release 1.1: SRAM row along the north edge, datapath below it">
+<img src="runs/route.png" width="480" alt="Final layout of run 23: SRAM row along the north edge, datapath below it">
 
-The picture is the final database of run 21 (release 1.1), drawn by `make picture`: cells coloured by kind over the eight SRAMs along the north edge. `make unit-picture` colours the same cells by unit ([runs/placement.rst](runs/placement.rst)).
+The picture is the final database of run 23 (commit da10e6d), drawn by `make picture`: cells coloured by kind over the eight SRAMs along the north edge. `make unit-picture` colours the same cells by unit ([runs/placement.rst](runs/placement.rst)).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the system view (ring, reset order, update procedure) is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+The head of `main` is signed off by run 23: `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit da10e6d, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `record` included against run 22's record, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst), eleventh pass). `signoff run signoff/shp.toml --release` on run 23's build folder ended SIGNOFF PASS too. Since release 1.1 the scan shift constraints time `scan_en` from its 4.5 ns budget on each clock to the SE pin of every scan flip-flop and the test enable of every clock gate, at every corner, in the source constraints and in the hand-off SDC; release 1.1's shift constraints held `scan_en` at 1 and timed none of those paths. The ECO stage repairs hold on them. The worst `scan_en` path has +46.8 ps of hold at FF to an SE pin and +111.5 ps to a test enable, and more than 3.2 ns of setup at every corner (`make scan-enable-paths`). CI (`.ci/run`, fresh clone, empty HOME) passed at da10e6d in 837 s. The commits after da10e6d change documents, run records and the layout picture only.
 
 Release 1.1 (commit 3e452fc, tag `release-1.1`), the first recovery pass after sign-off, is signed off by run 21: `SHP_THREADS=14 make signoff` in one piece in an empty build folder at commit 07871a8, whose `signoff run` ended `SIGNOFF PASS shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `record` included, with every project script passing on the same final database ([runs/signoff.rst](runs/signoff.rst), tenth pass). `signoff run signoff/shp.toml --release` on run 21's build folder, after its make run had ended, applied the release bars and ended SIGNOFF PASS too. Every target of the release is met (table below). The commits after 07871a8 change documents, run records and pictures only, so run 21's figures stand for the release.
 
@@ -20,6 +22,7 @@ Release 1.0 (commit b20eeb8, tag `release-1.0`) keeps its section below and its 
 |---|---|---|---|---|---|---|
 | 1.0 | b20eeb8 | 17, at ee7c3a1 | `SIGNOFF PASS shp: 29 passed` | 53,074 | 66.9 mW (28.3 mW) | 319.7 / 53.5 ps, 337.5 / 77.1 ps |
 | 1.1 | 3e452fc | 21, at 07871a8 | `SIGNOFF PASS shp: 29 passed` | 48,391 | 65.6 mW (27.0 mW) | 304.3 / 49.9 ps, 307.1 / 53.6 ps |
+| main, no release | da10e6d | 23, at da10e6d | `SIGNOFF PASS shp: 29 passed` | 48,386 | 65.6 mW (27.0 mW) | 304.3 / 49.9 ps, 306.9 / 53.4 ps |
 
 Run 20, at 6165530, laid out release 1.1's flow before its last change, in three parts rather than one piece; its figures are in the run records and in the Power table.
 
@@ -71,32 +74,33 @@ Each change was judged at the tree stage or global route in trial runs 19a to 19
 - Four mutants survive and change no port for any legal input: the early-frame flag on the shadow width, which can only fire after the frame that took the update has already set EARLY_FRAME; an extra load of a slot-0 unpack register that the head word's line never selects; an end-of-line test on an empty queued entry, whose read position is then always word 0 while every line ends at word 2 or later; and repeated pushes of a row's line, which the next row's push overwrites before the reader can reach them. All four rest on reasoning and on random runs against the model, not on a proof, and no proof of them is held in this repository.
 - The four-state simulation catches a reset synchronizer with its reset removed, but not a pipeline valid register whose reset is removed, since the long reset clears it anyway.
 - The `rtl` check rests 8 of 5,862 registers on 64 random runs of 20,000 cycles rather than a proof.
+- The `scan_en` tree is deep: the placement stage's repair for slew built it as chains of buffers, 51 deep on the worst setup path, 2.09 ns from the pin to its last SE pin at SS (run 23). It meets the shift mode's budget with more than 3.2 ns to spare, but a capture at the functional clock's period could not follow the last shift edge that closely, and the shift constraints do not time such a capture.
 - The SRAM has a typical-only Liberty view, read at every corner with a derate, so the SRAM paths' timing, the SRAM clock offsets and the SRAM share of the power are estimates.
 
 ## Targets
 
 All targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row says otherwise. "signoff" figures are from the `signoff run` of each run, and the scripts' figures from the same database.
 
-| Target | Limit | Release 1.0 (run 17) | Release 1.1 (run 21) | Source |
-|---|---|---|---|---|
-| Pixel clock, setup | 1.0 GHz | WNS +10.7 ps | WNS +10.3 ps | signoff |
-| Hold, every corner | met | +4.9 ps at FF | +6.4 ps at FF in both modes | signoff |
-| Ring clock, scan shift | 100 MHz each | shift setup +339.8 ps at SS; ring paths met | shift setup +331.0 ps at SS; ring paths met | signoff |
-| Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | in both modes' SDC | signoff sdc |
-| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 28.9 ps | port skew 18.5 ps | signoff sdc, clocks |
-| Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | 11 cycles on every beat | bench |
-| Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | 1,920 cycles | bench |
-| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.0% to 92.2% on the final database | 82.6% to 93.1% on the final database | stage balance script |
-| Clock insertion | at most 350 ps | 337.5 ps (clk), 224.0 ps (ring_clk) | 307.1 ps (clk), 215.8 ps (ring_clk) | clock report |
-| Clock skew | at most 80 ps | 77.1 ps (clk), 56.0 ps (ring_clk) | 53.6 ps (clk), 28.7 ps (ring_clk) | clock report |
-| Clock slew | at most 60 ps | 52.0 ps at TT (signoff's latency 276.2 ps, skew 72.3 ps) | 21.2 ps at TT (signoff's latency 261.7 ps, skew 48.4 ps) | signoff clocks |
-| Outline | about 1.8:1 at 54%, die at most 34,100 um2 | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um (34,099.9 um2) | unchanged | floorplan check, signoff goals |
-| Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | unchanged | floorplan check |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | signal wires up to M7 | routing-layer check, signoff routing |
-| Static IR drop | 3% a rail, 2 mW an SRAM | 1.01% on VDD and 1.03% on VSS | 1.09% | signoff ir |
-| SLVT share | at most 35% | 11.4% | 15.9% | SLVT share script |
-| Size | about 50,000 placed cells | 53,074 placed standard cells without taps and fill (6.1% over the plan), 7,435.3 um2 | 48,391 placed standard cells without taps and fill (3.2% under the plan), 7,139.8 um2 | signoff placement |
-| Power | (no limit) | 66.9 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | 65.6 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
+| Target | Limit | Release 1.0 (run 17) | Release 1.1 (run 21) | Main (run 23) | Source |
+|---|---|---|---|---|---|
+| Pixel clock, setup | 1.0 GHz | WNS +10.7 ps | WNS +10.3 ps | WNS +10.1 ps | signoff |
+| Hold, every corner | met | +4.9 ps at FF | +6.4 ps at FF in both modes | +7.2 ps at FF in both modes | signoff |
+| Ring clock, scan shift | 100 MHz each | shift setup +339.8 ps at SS; ring paths met | shift setup +331.0 ps at SS; ring paths met | shift setup +330.7 ps at SS; `scan_en` hold +46.8 ps at FF, setup over 3.2 ns | signoff |
+| Clock uncertainty | 30 ps setup, 10 ps hold | in both modes' SDC | in both modes' SDC | in both modes' SDC | signoff sdc |
+| I/O budgets | 400 ps in, 500 ps out, ring 4.5 ns | from the mean clock arrival; port skew 28.9 ps | port skew 18.5 ps | port skew 18.2 ps (func), 25.3 ps (shift, `scan_en` to every register) | signoff sdc, clocks |
+| Pixel latency | constant, at most 21 cycles | 11 cycles on every beat | 11 cycles on every beat | 11 cycles on every beat | bench |
+| Throughput | 1,920 cycles a 3,840-pixel line | 1,920 cycles | 1,920 cycles | 1,920 cycles | bench |
+| Stage balance, stages 3 to 11 | 75% to 100% of the period | 82.0% to 92.2% on the final database | 82.6% to 93.1% on the final database | 82.7% to 93.1% on the final database | stage balance script |
+| Clock insertion | at most 350 ps | 337.5 ps (clk), 224.0 ps (ring_clk) | 307.1 ps (clk), 215.8 ps (ring_clk) | 306.9 ps (clk), 214.7 ps (ring_clk) | clock report |
+| Clock skew | at most 80 ps | 77.1 ps (clk), 56.0 ps (ring_clk) | 53.6 ps (clk), 28.7 ps (ring_clk) | 53.4 ps (clk), 28.3 ps (ring_clk) | clock report |
+| Clock slew | at most 60 ps | 52.0 ps at TT (signoff's latency 276.2 ps, skew 72.3 ps) | 21.2 ps at TT (signoff's latency 261.7 ps, skew 48.4 ps) | 21.7 ps at TT (signoff's latency 261.4 ps, skew 48.3 ps) | signoff clocks |
+| Outline | about 1.8:1 at 54%, die at most 34,100 um2 | core 242.352 x 133.920 um, 1.81:1, 53.9%; die 246.672 x 138.240 um (34,099.9 um2) | unchanged | unchanged | floorplan check, signoff goals |
+| Pin sides | stream west, output east, ring and scan north | as planned, clk southmost on the west | unchanged | unchanged | floorplan check |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires up to M7 | signal wires up to M7 | signal wires up to M7 | routing-layer check, signoff routing |
+| Static IR drop | 3% a rail, 2 mW an SRAM | 1.01% on VDD and 1.03% on VSS | 1.09% | 1.09% on VDD and 0.93% on VSS | signoff ir |
+| SLVT share | at most 35% | 11.4% | 15.9% | 15.9% | SLVT share script |
+| Size | about 50,000 placed cells | 53,074 placed standard cells without taps and fill (6.1% over the plan), 7,435.3 um2 | 48,391 placed standard cells without taps and fill (3.2% under the plan), 7,139.8 um2 | 48,386 placed standard cells without taps and fill, 7,139.6 um2 | signoff placement |
+| Power | (no limit) | 66.9 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | 65.6 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | 65.6 mW at the workload, 38.6 mW of it in the SRAMs (estimate) | signoff power |
 
 ## Release 1.1
 
@@ -143,7 +147,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 1,003 s at commit a2ccf58 on this machine, through `.ci/run` in a fresh clone with an empty HOME, and passed (718 s at 6165530, 793 s at the release 1.0 commit b20eeb8). The commits after a2ccf58 change documents only. `.ci/run` installs what is missing and calls it.
+It runs the sign-off checks of the sources (lock, design, bench, coverage, mutants), compares the generated kernel tables and test cases with their generators, runs the flow through global placement with the constraint check and the floorplan check, stitches the scan chains and runs `signoff run --early` and the scan shift on the stitched database, and runs the four-state reset simulation. It took 837 s at commit da10e6d on this machine, through `.ci/run` in a fresh clone with an empty HOME, and passed (1,003 s at the release 1.1 parent a2ccf58, 793 s at the release 1.0 commit b20eeb8). The commits after da10e6d change documents, run records and the layout picture only. `.ci/run` installs what is missing and calls it.
 
 Other targets:
 
@@ -154,6 +158,7 @@ Other targets:
 | `make views` | Abstract LEF, netlist, SPEF, SDC per mode and Liberty for SS, TT and FF, each read back in a fresh session, and the models' port timing against the budgets |
 | `make picture PICTURE_DB=...` | A PNG of a database |
 | `make unit-picture PICTURE_DB=...` | A PNG of a database with each cell coloured by its unit |
+| `make scan-enable-paths` | Every path from `scan_en` to an SE pin or a clock gate's test enable under the shift constraints, at SS, TT and FF on sign-off's extraction, with the worst of each kind in full (`build/checks/scan_enable_*.txt`); it fails where such a pin has no path |
 | `make clock-report`, `stage-balance-final`, `check-floorplan-final`, `vt-share`, `check-layers`, `scan-sim`, `xprop` | The project's own checks of the targets that `signoff` does not measure |
 
 The flow runs each stage at 8 threads unless `SHP_THREADS` names another count. Every stage up to global routing repeats exactly: runs at 4, 8 and 14 threads gave the same figures (runs 13a, 16 and 17), and run 18 repeated run 17 to global routing from a clean checkout. Detailed routing did not repeat at a fixed count across machines: runs 17 and 18, both at 14 threads from the same commit on two machines, ended detailed routing at -1.1 and -4.0 ps of setup, and their final databases differ by 17 cells and 1.6 ps of final setup ([runs/signoff.rst](runs/signoff.rst), eighth pass). Run 20's ECO stage, run twice from one routed database at 14 threads on this machine, repeated its reroute exactly ([runs/routing.rst](runs/routing.rst)). From detailed routing on, the `record` check's 2% tolerance against `runs/signoff.csv` is the measure of how closely two runs agree.
@@ -185,7 +190,7 @@ One RTL change followed the freeze. Commit af1966a gives the constant bits of th
 | `rtl/`, `tb/`, `tests/` | RTL, testbench, generated test cases, scan shift and four-state simulations |
 | `constraints/` | SDC by mode: `func` (with the scan ports in a second file) and `shift` |
 | `flow/`, `scripts/` | Flow stages and the project's own checks |
-| `signoff/` | Sign-off configuration, the locked limits and the open items |
+| `signoff/` | Sign-off configuration, the locked limits and the open items; `shp_undershoot.limits.toml` is a locked copy of the same limits for an undershoot ECO level, which this repository does not build |
 | `designs/` | The design's description for the flow and `signoff` (top, files, clocks, bench) |
 | `.ci/` | The CI entry point, which installs what is missing and runs `make ci` |
 | `runs/` | Runs table and records with pictures and report excerpts |
